@@ -14,6 +14,8 @@ PLACE_DB := $(FLOW_DIR)/4_place.odb
 SCAN_DB := $(FLOW_DIR)/4_scan.odb
 CTS_INPUT_DB := $(SCAN_DB)
 CTS_DB := $(FLOW_DIR)/5_cts.odb
+SCAN_CHAINS := $(REPORTS_DIR)/scan_chains.txt
+CTS_CHAINS := $(REPORTS_DIR)/5_cts_scan_chains.txt
 GRT_DB := $(FLOW_DIR)/6_grt.odb
 ROUTE_DB := $(FLOW_DIR)/6_route.odb
 ECO_DB := $(FLOW_DIR)/6_eco.odb
@@ -65,15 +67,16 @@ ci-flow: global
 
 # Scan chains stitched by location, and the scan-enable tree
 scan: place
-	@$(STAGE) scan --inputs flow/scan.tcl $(LOADER) flow/lart_func.sdc $(PLACE_DB) \
-	  --settings "$(call settings,$(SCAN_VARS))" --outputs $(SCAN_DB) \
+	@$(STAGE) scan --inputs flow/scan.tcl flow/scan_chains.tcl $(LOADER) flow/lart_func.sdc $(PLACE_DB) \
+	  --settings "$(call settings,$(SCAN_VARS))" --outputs $(SCAN_DB) $(SCAN_CHAINS) \
 	  -- $(OPENROAD) flow/scan.tcl
 
-# Clock tree, then repair with the tree built
-POST_PLACE_VARS := SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD DONT_USE VT_LIST THREADS
+# Clock tree, scan chains ordered by clock leaf, then repair with the tree built
+POST_PLACE_VARS := SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD DONT_USE VT_LIST THREADS CELL_PAD_SITES
 cts: scan
-	@$(STAGE) cts --inputs flow/cts.tcl flow/clock_report.tcl flow/timing.tcl $(LOADER) flow/lart_func.sdc \
-	  $(CTS_INPUT_DB) --settings "$(call settings,$(POST_PLACE_VARS))" --outputs $(CTS_DB) \
+	@$(STAGE) cts --inputs flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/scan_chains.tcl $(LOADER) \
+	  flow/lart_func.sdc $(CTS_INPUT_DB) $(SCAN_CHAINS) \
+	  --settings "$(call settings,$(POST_PLACE_VARS) SCAN_SYNC_FIRST)" --outputs $(CTS_DB) $(CTS_CHAINS) \
 	  -- env CTS_INPUT=$(CTS_INPUT_DB) $(OPENROAD) flow/cts.tcl
 
 # Global route with repair, then detailed route
@@ -92,7 +95,7 @@ grt: cts
 
 drt: grt
 	@$(STAGE) drt --inputs $(ROUTE_INPUTS) $(GRT_DB) $(RCX_RULES) \
-	  --settings "$(call settings,$(ROUTE_VARS))" --outputs $(ROUTE_DB) $(ROUTE_SPEF) \
+	  --settings "$(call settings,$(ROUTE_VARS) DRT_END_ITER)" --outputs $(ROUTE_DB) $(ROUTE_SPEF) \
 	  -- env ROUTE_STEP=drt RCX_RULES=$(RCX_RULES) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl
 
 route: drt
@@ -136,13 +139,15 @@ views: finish
 	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/lart.v
 	for corner in $(SIGNOFF_CORNER_SETUP) $(SIGNOFF_CORNER_HOLD); do cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/lart_$$corner.spef; done
 
-# Sign-off in full and the project's own checks; every one runs, and any failure fails the target
+# Sign-off in full and the project's own checks; every one runs, and any failure fails the target.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_RECORD ?=
 signoff: finish
 	@status=0; \
-	signoff run signoff/lart.toml -j $(THREADS) --out build/signoff/lart || status=1; \
+	signoff run signoff/lart.toml -j $(THREADS) -D flow=$(FLOW_DIR) $(SIGNOFF_RECORD) --out build/signoff/lart || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(FINAL_DB) || status=1; \
 	$(PYTHON_EXE) flow/check_gds_layers.py $(FINAL_GDS) || status=1; \
-	bash tests/scan/run.sh $(FINAL_DB) || status=1; \
+	bash tests/scan/run.sh $(FINAL_DB) $(CTS_CHAINS) || status=1; \
 	bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 
@@ -159,7 +164,8 @@ early: $(if $(filter $(GLOBAL_DB),$(EARLY_ODB)),global,place)
 	signoff run signoff/lart.toml -j $(THREADS) --early $(EARLY_ODB) --out build/signoff-early
 
 # Lock, design, bench and mutants on the RTL
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joined at RTL freeze
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/lart.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff-function
 

@@ -56,11 +56,16 @@ PDN_VARS := PDN_TRACK_SHARE_MAX PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PI
 export SCAN_FLOP := SDFHx1_ASAP7_75t_L
 # The cells and the scan ties need 0.56 of the free area; 0.70 lets logic gather at its pins
 export PLACE_DENSITY := 0.70
+# Free sites on each side of every cell, in global and detailed placement
+export CELL_PAD_SITES := 0
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
+# Detailed routing stops after this many passes, clean or not, so that a run ends in a
+# bounded time; what is left is counted in the route report
+export DRT_END_ITER := 10
 export SIGNOFF_CORNER_SETUP := SS
 export SIGNOFF_CORNER_HOLD := FF
-PLACE_VARS := SCAN_FLOP PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIGNOFF_CORNER_SETUP \
+PLACE_VARS := SCAN_FLOP PLACE_DENSITY CELL_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIGNOFF_CORNER_SETUP \
   SIGNOFF_CORNER_HOLD DONT_USE VT_LIST THREADS
 
 # Scan: chains per clock, serpentine bands, scan-enable tree
@@ -73,5 +78,5 @@ export SCAN_PORT_BUFFER := BUFx4f_ASAP7_75t_L
 # Fanout and buffer from the leaves up; the last entry serves every higher level
 export SCAN_ENABLE_FANOUT := 24 16 8
 export SCAN_ENABLE_BUFFERS := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-SCAN_VARS := SCAN_FLOP SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_BAND_ROWS SCAN_SYNC_FIRST SCAN_PORT_BUFFER \
+SCAN_VARS := SCAN_FLOP CELL_PAD_SITES SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_BAND_ROWS SCAN_SYNC_FIRST SCAN_PORT_BUFFER \
   SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD DONT_USE VT_LIST THREADS

@@ -2,6 +2,7 @@
 source flow/load.tcl
 source flow/timing.tcl
 source flow/clock_report.tcl
+source flow/scan_chains.tcl
 read_corners
 read_db $::env(CTS_INPUT)
 set block [ord::get_db_block]
@@ -10,6 +11,7 @@ set tech [$db getTech]
 read_flow_sdc
 use_platform_rc
 keep_cells_out
+pad_cells
 
 # The platform estimates clock wires at 51 ohm/um, the lower layers' figure. Trunks are
 # routed on M5 and above, so the tree is sized for M5.
@@ -112,6 +114,106 @@ dict for {name old_net} $macro_clock {
     [$nearest getName]]
   incr index
 }
+
+# Scan chains ordered by clock leaf. Stitched by location before the tree, a chain hops
+# between leaf nets at almost every flop, and each hop between leaves needed a hold delay
+# cell on its scan-in pin (5,232 of 6,179 in the run before this order). Each chain keeps
+# its flops; within it, the flops of one leaf net follow each other, nearest first.
+set chains [read_scan_chains $reports/scan_chains.txt]
+proc nearest_first {flops from} {
+  set order {}
+  set left [lmap inst $flops { list $inst {*}[centre $inst] }]
+  while {[llength $left]} {
+    set best 0
+    set distance 1e18
+    set index 0
+    foreach item $left {
+      set d [expr {abs([lindex $item 1] - [lindex $from 0]) + abs([lindex $item 2] - [lindex $from 1])}]
+      if {$d < $distance} {
+        set distance $d
+        set best $index
+      }
+      incr index
+    }
+    set item [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order [lindex $item 0]
+    set from [lrange $item 1 2]
+  }
+  return $order
+}
+set reordered {}
+set hops_before 0
+set hops_after 0
+set index 0
+foreach entry $chains {
+  lassign $entry domain chain
+  set leaves [dict create]
+  set position 0
+  set previous ""
+  foreach inst $chain {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf [list $position $inst]
+    if {$previous ne "" && $leaf ne $previous} { incr hops_before }
+    set previous $leaf
+    incr position
+  }
+  # A chain covers a strip of bands, so its leaves are visited in one sweep along the
+  # strip's long side, from the end nearer its scan_in driver
+  set xs [lmap inst $chain { lindex [centre $inst] 0 }]
+  set ys [lmap inst $chain { lindex [centre $inst] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set head_net [[[lindex $chain 0] findITerm SI] getNet]
+  set from [centre [[$head_net getFirstOutput] getInst]]
+  set keyed {}
+  dict for {leaf items} $leaves {
+    set flops [lmap item $items { lindex $item 1 }]
+    set mean [expr {[tcl::mathop::+ {*}[lmap inst $flops { lindex [centre $inst] $axis }]] / double([llength $flops])}]
+    lappend keyed [list $mean $flops]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  if {abs([lindex $keyed end 0] - [lindex $from $axis]) < abs([lindex $keyed 0 0] - [lindex $from $axis])} {
+    set keyed [lreverse $keyed]
+  }
+  set order {}
+  foreach group $keyed {
+    set part [nearest_first [lindex $group 1] $from]
+    lappend order {*}$part
+    set from [centre [lindex $part end]]
+  }
+  incr hops_after [expr {[dict size $leaves] - 1}]
+
+  # No synchronizer first stage at the end, where it would drive scan_out
+  set swap [expr {[llength $order] - 1}]
+  while {$swap >= 0 && [string match $::env(SCAN_SYNC_FIRST) [[lindex $order $swap] getName]]} { incr swap -1 }
+  if {$swap < 0} { error "cts: chain $index holds only synchronizer first stages" }
+  if {$swap != [llength $order] - 1} {
+    set moved [lindex $order $swap]
+    set order [concat [lreplace $order $swap $swap] [list $moved]]
+  }
+
+  # Restitch: scan_in's net to the first SI, each QN to the next SI, the last QN to the
+  # scan_out driver, which moves beside the new last flop
+  foreach inst $chain { [$inst findITerm SI] disconnect }
+  set net $head_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  set tail [$block findInst scan_out_driver_$index]
+  if {$tail eq "NULL"} { error "cts: chain $index has no scan_out_driver_$index" }
+  [$tail findITerm A] disconnect
+  [$tail findITerm A] connect $net
+  lassign [centre [lindex $order end]] x y
+  $tail setLocation $x $y
+  $tail setPlacementStatus PLACED
+  check_chain $index $order
+  lappend reordered [list $domain $order]
+  incr index
+}
+write_scan_chains $reports/5_cts_scan_chains.txt $reordered
+puts "cts: scan chains ordered by clock leaf, $hops_before hops between leaves before, $hops_after after"
 detailed_placement
 estimate_parasitics -placement
 

@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 use_platform_rc
 keep_cells_out
+pad_cells
 
 # What is left on the extracted routes
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

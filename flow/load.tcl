@@ -53,3 +53,9 @@ proc keep_cells_out {} {
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# Sites kept free on each side of every cell when it is legalized, for pin access on M2
+proc pad_cells {} {
+  set sites $::env(CELL_PAD_SITES)
+  set_placement_padding -global -left $sites -right $sites
+}

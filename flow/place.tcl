@@ -61,7 +61,9 @@ remove_buffers
 # Global placement
 # Timing-driven only: routability mode chased congestion peaks at the macro pins and
 # made the placer diverge, while the global route after placement has no overflow
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
+pad_cells
 global_connect
 
 # Every endpoint constrained

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 use_platform_rc
 keep_cells_out
+pad_cells
 
 # Layers M2 to M7, clocks from M4. M2 and M3 carry most of the cell pins' access, so they
 # keep more of their tracks in reserve for the detailed router.
@@ -88,7 +89,7 @@ if {$step eq "grt"} {
 }
 
 # Detailed route
-detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 global_connect
 
 # The router's own check of the routed database, written before extraction

@@ -1,5 +1,6 @@
 # Scan of lart: chains stitched by location, and the scan-enable tree
 source flow/load.tcl
+source flow/scan_chains.tcl
 read_corners
 read_db $flow/4_place.odb
 set block [ord::get_db_block]
@@ -14,6 +15,7 @@ if {[regexp {WARNING|ERROR} $sdc_messages]} {
 }
 use_platform_rc
 keep_cells_out
+pad_cells
 
 # scan_en is clocked by both clocks, so that no scan endpoint is unconstrained, and gets
 # what shift leaves it (a 10 ns cycle less the 2.5 ns port budget) instead of a core cycle
@@ -33,11 +35,6 @@ proc utilization {} {
   return [list [llength [$block getInsts]] $area [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]]
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc pin_centre {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -52,9 +49,6 @@ proc place_at {inst from {to {}}} {
   $inst setPlacementStatus PLACED
 }
 
-proc drivers {net} {
-  return [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
-}
 
 set before [utilization]
 
@@ -344,74 +338,13 @@ foreach inst [$block getInsts] {
 }
 
 # Chains traced back from the netlist, through any buffers, against the intended order
-proc scan_loads {net} {
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found $iterm
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-
 set index 0
 foreach entry $chains {
-  lassign $entry domain chain
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  foreach inst [concat $chain [list "scan_out\[$index\]"]] {
-    set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
-      error "scan: chain $index has [llength $loads] scan loads after [[lindex [drivers $net] 0] getName]"
-    }
-    set load [lindex $loads 0]
-    if {[string match scan_out* $inst]} {
-      if {[$load getName] ne $inst} { error "scan: chain $index ends on [$load getName]" }
-    } else {
-      if {[$load getInst] ne $inst} { error "scan: chain $index reaches [[$load getInst] getName], not [$inst getName]" }
-      set net [[$inst findITerm QN] getNet]
-    }
-  }
+  check_chain $index [lindex $entry 1]
   incr index
 }
 write_db $flow/4_scan.odb
-
-# Chain list: summary, then every flop in shift order from scan_in
-set report [open $reports/scan_chains.txt w]
-puts $report [format "%-5s %-5s %6s %10s  %-50s %s" chain clock length "wire (um)" "first flop" "last flop"]
-set index 0
-foreach entry $chains {
-  lassign $entry domain chain
-  set wire 0
-  set previous {}
-  foreach inst $chain {
-    set here [centre $inst]
-    if {[llength $previous]} {
-      set wire [expr {$wire + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
-    }
-    set previous $here
-  }
-  puts $report [format "%-5d %-5s %6d %10.0f  %-50s %s" $index $domain [llength $chain] [um $wire] \
-    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
-  incr index
-}
-puts $report "\norder"
-set index 0
-foreach entry $chains {
-  set position 0
-  foreach inst [lindex $entry 1] {
-    puts $report "$index $position [$inst getName]"
-    incr position
-  }
-  incr index
-}
-close $report
+write_scan_chains $reports/scan_chains.txt $chains
 
 # Scan-enable tree and scan ports: depth and worst slew at either corner
 proc worst_slew {nets} {

@@ -1,5 +1,11 @@
 include = "signoff/lart.limits.toml"
 design = "design.json"
+# A flat 52,000-cell block with nine macros: the tools' time-outs are doubled
+patience = 2
+
+# Flow folder, as make's FLOW_DIR (signoff run ... -D flow=build/NAME for another)
+[vars]
+flow = "build/flow"
 
 [[mode]]
 name = "func"
@@ -15,9 +21,9 @@ name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[inserted]]
 hold = {scan_en = 0, scan_mode = 0}
