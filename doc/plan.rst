@@ -305,6 +305,12 @@ timed ports. ``scan_mode`` is set by case analysis in each mode. Chain lengths f
 after synthesis and are recorded in the run records. A shift simulation through each chain of the netlist
 checks the stitching.
 
+Once the clock tree is built, each chain is stitched again in the same strip of the core, with the
+flops of one clock leaf next to each other and the leaves taken in one sweep along the strip. A shift
+path between two leaves sees their skew against a few tens of picoseconds of data delay at FF, so with
+the order by location alone almost every shift path needed a hold delay cell. The new order leaves a
+hop between leaves only where the chain passes from one leaf to the next.
+
 Timing budgets
 --------------
 

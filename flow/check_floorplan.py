@@ -301,7 +301,8 @@ def main():
 
     # Flavours
     standard = [inst for inst in block.getInsts()
-                if not inst.getMaster().isBlock() and inst.getMaster().getType() not in ("CORE_WELLTAP", "ENDCAP")]
+                if not inst.getMaster().isBlock()
+                and inst.getMaster().getType() not in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER")]
     slvt = sum(1 for inst in standard if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
     other = [inst.getMaster().getName() for inst in standard
              if not re.search(r"_ASAP7_75t_(L|SL)$", inst.getMaster().getName())]
@@ -349,7 +350,7 @@ def main():
                   f"{len(plain)} other flops, {len(bad_enable)} with SE or SI loose"
                   + (f" ({(plain + bad_enable)[0]} ...)" if plain or bad_enable else ""))
 
-    # Scan chains, once stitched: each from scan_in[k] through buffers to scan_out[k], within
+    # Scan chains, once stitched: each from scan_in[k] through buffers and hold delay cells to scan_out[k], within
     # one clock, over every scan flop exactly once, and not ending on a synchronizer's first
     # stage. Before stitching every SI must still be tied low.
     def scan_loads(net):
@@ -360,7 +361,7 @@ def main():
             inst = term.getInst()
             if term.getMTerm().getName() == "SI":
                 found.append(term)
-            elif inst.getMaster().getName().startswith("BUF") and inst.findITerm("Y").getNet() is not None:
+            elif inst.getMaster().getName().startswith(("BUF", "HB")) and inst.findITerm("Y").getNet() is not None:
                 found.extend(scan_loads(inst.findITerm("Y").getNet()))
         return found
 
@@ -373,7 +374,7 @@ def main():
                 return None
             inst = drivers[0].getInst()
             master = inst.getMaster().getName()
-            pin = "CLK" if master.startswith("ICG") else "A" if master.startswith("BUF") else None
+            pin = "CLK" if master.startswith("ICG") else "A" if master.startswith(("BUF", "HB")) else None
             if pin is None:
                 return None
             net = inst.findITerm(pin).getNet()

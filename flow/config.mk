@@ -63,6 +63,9 @@ export MAX_ROUTING_LAYER := M7
 # Detailed routing stops after this many passes, clean or not, so that a run ends in a
 # bounded time; what is left is counted in the route report
 export DRT_END_ITER := 10
+# Repair on the routed database. Off until detailed routing converges: the incremental route
+# after a repair reworks every marker left, for up to DRT_END_ITER more passes.
+export ECO_REPAIR := 0
 export SIGNOFF_CORNER_SETUP := SS
 export SIGNOFF_CORNER_HOLD := FF
 PLACE_VARS := SCAN_FLOP PLACE_DENSITY CELL_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIGNOFF_CORNER_SETUP \

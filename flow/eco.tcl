@@ -17,17 +17,18 @@ pad_cells
 # What is left on the extracted routes
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-                      [sta::max_fanout_violation_count]}]
-set summary [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout misses" $setup $hold $electrical]
+# Slew and capacitance only: the fanout count crashes this OpenROAD (signal 11 in
+# CheckFanouts), so fanout is left to sign-off's electrical check
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set summary [format "eco: setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" $setup $hold $electrical]
 puts $summary
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-  puts "eco: nothing to repair"
+if {($setup >= 0 && $hold >= 0 && $electrical == 0) || !$::env(ECO_REPAIR)} {
+  puts [expr {$::env(ECO_REPAIR) ? "eco: nothing to repair" : "eco: repair is off (ECO_REPAIR = 0)"}]
   write_db $flow/6_eco.odb
   file copy -force $flow/6_route.spef $flow/6_eco.spef
   report_stage_timing 6_eco
   set handle [open $reports/6_eco_timing.txt a]
-  puts $handle "$summary\nno change to the routed database"
+  puts $handle "$summary\nno change to the routed database (ECO_REPAIR = $::env(ECO_REPAIR))"
   close $handle
   exit
 }
@@ -90,7 +91,7 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets changed, $rerouted routed nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)
 global_connect
 set violations [detailed_route_num_drvs]
 puts "eco: $violations router violations"

@@ -6,9 +6,14 @@ read_corners
 read_db $flow/6_eco.odb
 set block [ord::get_db_block]
 
-# Filler in every gap of every row; taps stay where they are. No decap, which the
-# routed wires do not leave room for.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler in every gap of every row, of each flavour's implant; taps stay where they are.
+# No decap, which the routed wires do not leave room for.
+set fillers {}
+foreach flavour $::env(VT_LIST) {
+  set tag [string map {SLVT SL LVT L} $flavour]
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
@@ -18,7 +23,7 @@ foreach net {VDD VSS} {
 # Database and DEF before any extraction, which drops the router's patches
 write_db $flow/6_final.odb
 write_def $flow/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $flow/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $flow/6_final.v
 
 # GDS: the cells' layouts from the platform copy, streamed by KLayout with the seven-layer
 # technology. The kit ships no layout for fakeram7_128x64, so the macro stays an empty
