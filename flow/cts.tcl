@@ -309,12 +309,14 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Trunk at double width and spacing: every net of the trees that reaches no register
+# Trunk at double spacing: every net of the trees that reaches no register. The width stays
+# the minimum, since twice it is in no layer's width table; at double width the kit's deck
+# flagged the trunks' wires and bends (M4.W.3, M5.AUX.3) and the router left Rect Only markers.
 set widths {}
 set spacings {}
 for {set level 2} {$level <= 7} {incr level} {
   set layer [$tech findLayer M$level]
-  lappend widths M$level [expr {2 * [um [$layer getWidth]]}]
+  lappend widths M$level [um [$layer getWidth]]
   lappend spacings M$level [expr {2 * [um [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -331,7 +333,7 @@ foreach root {clk pclk} {
     incr trunk
   }
 }
-puts "cts: $trunk trunk nets at double width and spacing"
+puts "cts: $trunk trunk nets at double spacing"
 
 write_db $flow/5_cts.odb
 

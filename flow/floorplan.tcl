@@ -151,9 +151,12 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
   -halo_width_x $halo -halo_width_y $halo
 
 # Pins on the core's span of an edge, in the given order, spread evenly
+# Pitch and offset from the routing tracks. The LEF's M5 offset lies 12 nm off them, and a
+# pin between tracks needs an off-track jog to be reached.
 set pin_layer [[[ord::get_db] getTech] findLayer $::env(PIN_LAYER)]
-set track_pitch [um [$pin_layer getPitchX]]
-set track_offset [um [$pin_layer getOffsetX]]
+set pin_tracks [[$block findTrackGrid $pin_layer] getGridX]
+set track_pitch [um [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]]
+set track_offset [um [lindex $pin_tracks 0]]
 set pin_width [um [$pin_layer getWidth]]
 set pin_depth 0.3
 set pin_pitch_max 2.0
