@@ -73,3 +73,21 @@ excluded.
      - 0
      - not routed
      - 52,102 / 7,286 um2 (62.2% utilization after hold repair)
+   * - `second-pass <second-pass.rst>`_
+     - 5c75348
+     - GDS and sign-off in full (SIGNOFF FAIL, six checks)
+     - -77.8 (sign-off, SS)
+     - -951
+     - -2.8 (FF)
+     - 0
+     - 3,669 router markers
+     - 52,093 / 8,783 um2 placed (59.8% utilization)
+   * - `next-trunk <second-pass.rst>`_
+     - 91d5ecf
+     - detailed route, passes 0 and 1 (running)
+     - +4.4 (after global route)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 11,610 router markers after pass 1
+     - 52,093 / not read

@@ -7,59 +7,73 @@ threads, and returns an ASCE or a program-interruption code on two result ports.
 a 16-entry micro-ALB in flops and a 512-entry, four-way main ALB in nine 128x64 SRAM macros, and misses
 are walked through the DUCT, access list, ASTE and authority table over a 128-bit table-fetch port.
 
-![placed lart block](runs/trial-place.png)
+![routed lart block](runs/second-pass-final.png)
 
-The picture is the placed design of run trial-16 (runs/README.rst), with the nine macros flush with the
-north edge and the pins of the wide buses on the south edge.
+The picture is the routed design of run second-pass (runs/second-pass.rst): the nine macros flush with
+the north edge, the M6 and M7 grid, and the pins of the wide buses on the south edge.
 
 ## Targets
 
-Figures come from the run named in the last column (runs/README.rst gives each run's commit). The block is
-not signed off: detailed routing has not converged yet, so there is no GDS and no `signoff run` in full.
-Timing before detailed routing uses estimated wire parasitics, and every path through an SRAM rests on
-its typical-only Liberty with a 10% derate, so these figures are estimates.
+Figures come from the run named in the last column; runs/README.rst gives each run's commit. Run
+second-pass is the first full pass to GDS with a `signoff run` in full (scripts of commit 5c75348, sign-off
+figures in runs/signoff.csv). The block is not signed off: the run ended `SIGNOFF FAIL` on routing, drc,
+lvs, slack, electrical and sdc, and each miss is a row of signoff/pending. Every path through an SRAM rests
+on its typical-only Liberty with a 10% derate.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 800 MHz, 5% OCV, 40 ps uncertainty | slack >= 0 | +2.4 ps after global route | first-pass |
-| hold at SS and FF | slack >= 0 | +17.1 ps at SS, +6.7 ps at FF after global route | first-pass |
-| routed without violations | none | 18,198 router violations when stopped | first-pass |
-| micro-ALB hit latency | at most 5 cycles | 4 | bench `test=workload` |
-| main-ALB hit latency | at most 8 cycles | 7 | bench `test=workload` |
-| micro-ALB throughput | 2 per cycle | 2.000 | bench `test=workload` |
-| main-ALB throughput | 1 per cycle | 1.000 | bench `test=workload` |
-| instances | about 48,000 (ceiling 96,000) | 52,102 after synthesis | trial-16 |
-| SLVT share | at most 32% | 8.5% of placed cells | trial-16 |
-| starting utilization | 52% | 52.0% | trial-16 |
-| outline | 2:1, long edge south | 209.8 x 105.0 um die | trial-16 |
-| grid on M6 and M7 | at most 25% of tracks | 13.0% and 12.9% | trial-16 |
-| no shape above M7 in the GDS | none | no GDS yet; the platform copy has no layer above M7 | first-pass |
-| static IR drop | at most 3% per rail | not run | |
-| DRC and LVS | no class beyond a stock block's | not run | |
+| setup at SS 0.63 V 100 C, 800 MHz, 5% OCV, 40 ps uncertainty | slack >= 0 | -77.8 ps, 71 endpoints (ECO repair off) | second-pass, sign-off |
+| hold at SS and FF | slack >= 0 | +20.0 ps at SS, -2.8 ps at FF on 15 endpoints | second-pass, sign-off |
+| scan shift mode, every corner | slack >= 0 | -2.2 ns setup and -74 ps removal, both from `rst_n` | second-pass, sign-off |
+| routed without violations | none | 3,669 router markers after ten passes, 2,768 of them on the double-width clock trunks | second-pass, sign-off |
+| DRC and LVS | no class beyond a stock block's | DRC fails in 16 rules (width and bend rules of the trunks); LVS finds 15 shorts | second-pass, sign-off |
+| micro-ALB hit latency | at most 5 cycles | 4 | second-pass, sign-off (bench) |
+| main-ALB hit latency | at most 8 cycles | 7 | second-pass, sign-off (bench) |
+| micro-ALB throughput | 2 per cycle | 2 | second-pass, sign-off (bench) |
+| main-ALB throughput | 1 per cycle | 1 | second-pass, sign-off (bench) |
+| instances | about 48,000 (ceiling 96,000) | 52,093 after synthesis, 56,656 placed after the tree and repair | second-pass, sign-off |
+| SLVT share | at most 32% | 9.9% of the final cells | second-pass, floorplan check |
+| starting utilization | 52% | 52.0% | second-pass, floorplan check |
+| outline | 2:1, long edge south | 209.844 x 105.030 um die, 1.998:1 | second-pass, floorplan check |
+| grid on M6 and M7 | at most 25% of tracks | 13.0% and 12.9% | second-pass, floorplan check |
+| no shape above M7 in the GDS | none | none | second-pass, GDS layer check |
+| static IR drop | at most 3% per rail | 1.32% (9.3 mV) with 3 mW a macro | second-pass, sign-off |
 
-Instances are every cell instance of the synthesized netlist, macros included (flow/cell_report.py); the
-same count without buffers and ties is 48,327. The micro-ALB has 16 entries, the size in the accepted
-range of 16 to 32 that comes nearest the planned 48,000 (runs/trial-netlist.rst).
+The instance count is signoff's count of the synthesized netlist; without buffers and ties it is 48,318.
+Power on the bench's workload at TT is 54.7 mW, 47.6 mW of it in the macros.
 
 ## Status
 
 Closed: the interface and block specifications and the review table, the Murphi models, the full-size
-RTL, the testbench (all twelve runs pass, coverage 100% of lines and branches, mutants 28 of 30 and 19 of
-20), the constraints for both modes with the early sign-off passing, and the flow through global route
-with the floorplan check. A preview of sign-off's size, structure, crossings, gatesim, equiv and rtl checks
-passed on the clock-tree database.
+RTL, the testbench (twelve runs, coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20),
+the constraints for both modes, and the flow from synthesis to GDS as make stages. In run second-pass,
+sign-off's lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, power, ir, corners, parasitics, clocks, constrained, exceptions and goals
+passed. The project's own checks passed on the final database: the floorplan check (18 items), the GDS
+layer check, the scan shift simulation through all nine chains and the four-state reset check.
 
-Open: detailed routing (see runs/first-pass.rst for the causes; the macros are now on the M4 track grid
-and the hold repair uses delay cells, which cut the hold buffers from 10,852 to about 6,200 at global
-route, but detailed routing has not been rerun), the ECO, GDS, views and
-a full `signoff run` in both modes with IR drop, and RTL freeze. signoff/pending is written from the first
-full run; every check that CI runs passes today, so it holds no row yet. Known weaknesses of the verification:
+RTL freeze is declared at the commit that brings this README; the RTL is unchanged since commit 06382fa.
+From here coverage runs in CI with the other function checks, and an RTL change needs a reason from a
+report, a review or a failing test.
+
+Open, each a row of signoff/pending: router markers, DRC and LVS (the double-width clock trunks, see
+runs/second-pass.rst), setup and hold in functional mode (the ECO stage has repair switched off until
+routing converges), the reset paths in shift mode, slew and unbuffered ports, and the scan ports'
+functional budgets, which no timing.port entry states. The trunk rule is now double spacing at minimum
+width and the signal pins sit on the M5 tracks; a run with both (next-trunk in runs/README.rst) has not
+reached GDS. The hand-off views (`make views`) were not built.
+
+Known weaknesses of the verification:
 
 - The mutant that lets a walk end without slow-queue room (rtl/lart_alb.sv, the walk-end grant) survives.
-  With four walk slots the queue cannot overflow, so the mutant only moves a walk result about a cycle
-  earlier, which no port check can tell from the specification.
-- Two mutants in the miss-queue state decode survive; they swap two states that leave the entry's slot
-  unchanged and are thought, not proved, to be equivalent.
+  It moves a walk result earlier, which the specification allows. A PDR proof on a model of the ready and
+  reservation rules around the real lart_result found no slow-queue overflow with four walk slots, and
+  for the mutant an overflow at step 18 once walk ends were left free; the model was written by hand and
+  is not kept in the repository.
+- Two mutants in the miss-queue state decode survive. A 1-induction proof (SymbiYosys, on a copy of
+  lart_alb with the properties added, not kept in the repository) showed that a waiting entry is never
+  the walk head, so both mutants equal the RTL. The proof assumes the miss queue never overfills, which
+  only the Murphi model shows.
 - The bench predicts hits and walks exactly only in serial phases with few keys; after mixed traffic it
   checks results but not where they came from.
 - The Murphi models abstract the RTL (one thread, folded table fetches, a slow queue of two or four) and
@@ -68,7 +82,8 @@ full run; every check that CI runs passes today, so it holds no row yet. Known w
   its variable indices into packed arrays.
 - The EAX macro word has no parity bit, so an upset EAX field is not detected.
 - The macro Liberty is typical-only and the macro has no layout in the kit, so every figure through it is
-  an estimate and the macro will be a black box in DRC and LVS.
+  an estimate and the macro is a black box in DRC and LVS.
+- The ECO stage's repair branch has not run on a routed database.
 
 ## Using it
 
@@ -78,10 +93,10 @@ Debian's `rumur`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on that database, and the floorplan check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through global placement, `signoff run --early` on that database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement, each saving a database under build/flow |
-| `make scan`, `make cts`, `make grt`, `make route`, `make finish` | the later stages, each from the database of the one before |
-| `make signoff` | every stage to GDS, then `signoff run` in full and the project's own checks |
+| `make scan`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the later stages, each from the database of the one before |
+| `make signoff` | every stage to GDS, then `signoff run` in full and the project's own checks (`SIGNOFF_RECORD=--record` renews runs/signoff.csv) |
 | `make scan-sim` | the scan shift simulation through every chain |
 | `make model` | the Murphi protocol models |
 | `make xcheck` | the four-state reset simulation in Icarus |
