@@ -301,7 +301,10 @@ stitches them by location into eight chains on ``clk`` (``scan_in[7:0]``, ``scan
 ``pclk`` (``scan_in[8]``, ``scan_out[8]``). No chain mixes clocks. The RTL has the scan ports but does
 not read ``scan_in`` and drives ``scan_out`` low. The sign-off configuration lists them as inserted. The
 mode ``shift`` runs every clock at 10 ns and times ``scan_en`` at that period, with 2.5 ns budgets on all
-timed ports. ``scan_mode`` is set by case analysis in each mode. Chain lengths follow from the flop count
+timed ports. ``scan_mode`` is set by case analysis in each mode. In ``shift`` the resets bypass their
+synchronizers and the tester holds them for the whole of shift, so ``rst_n`` and ``presetn`` are bounded
+to 7.5 ns (the cycle less the port budget) and get no hold or removal check. In ``func`` the scan ports
+carry the budgets of their clock's other ports. Chain lengths follow from the flop count
 after synthesis and are recorded in the run records. A shift simulation through each chain of the netlist
 checks the stitching.
 

@@ -52,3 +52,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Resets
+# In scan mode rst_n and presetn bypass their synchronizers and reach registers of both
+# clocks. The tester holds them for the whole of shift, so each is bounded to the shift
+# cycle less its port budget and has no hold or removal check.
+set_max_delay 7500 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

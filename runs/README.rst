@@ -84,10 +84,10 @@ excluded.
      - 52,093 / 8,783 um2 placed (59.8% utilization)
    * - `next-trunk <second-pass.rst>`_
      - 91d5ecf
-     - detailed route, passes 0 and 1 (running)
+     - detailed route, passes 0 to 3 (running)
      - +4.4 (after global route)
      - 0
      - +9.4 (FF)
      - 0
-     - 11,610 router markers after pass 1
+     - 751 router markers after pass 3
      - 52,093 / not read

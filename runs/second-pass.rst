@@ -38,6 +38,18 @@ route
 M2 usage after global route        51.0%               52.6%
 =================================  ==================  ==================
 
+Global route had no overflow after five extra iterations. From
+build/flow/reports/6_grt_congestion.txt::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              360158        189301           52.56%             0 /  0 /  0
+    M3              595811        250472           42.04%             0 /  0 /  0
+    M4              502381        231385           46.06%             0 /  0 /  0
+    M5              523387        111185           21.24%             0 /  0 /  0
+    M6              414774        157155           37.89%             0 /  0 /  0
+    M7              414570         17483            4.22%             0 /  0 /  0
+    Total          2811081        956981           34.04%             0 /  0 /  0
+
 Cell padding, tried and left out
 --------------------------------
 
@@ -148,11 +160,18 @@ a row of signoff/pending.
 IR drop was 1.32% (9.3 mV) with VDD and VSS fed over their M7 pins and 3 mW for each macro, and power on
 the bench's workload at TT 54.7 mW, of which 47.6 mW is in the macros.
 
+Two of the misses were mended in the constraints and checked on this database with
+``signoff run ... --only slack,sdc,constrained,exceptions`` (build/signoff-sdcfix). In shift mode
+``rst_n`` and ``presetn`` are now bounded to 7.5 ns with no hold or removal check, since the tester
+holds them through shift, and the sign-off configuration gives the scan ports the functional budgets of
+their clock's other ports. The shift-mode setup and removal misses and the sdc failure went; what is
+left of slack is the functional setup and hold above. The exceptions rose from 16 to 18 and the excepted
+endpoints from 184 to 6,346, so runs/signoff.csv must be recorded again at the next full run.
+
 Next
 ----
 
 The trunk rule becomes double spacing at minimum width, and the signal pins move onto the M5 tracks
-(their offset was taken from the LEF, 12 nm off the tracks). Both are in run next-trunk, which had 41,392
-markers after the router's first pass against 57,931 here, and no ``Rect Only`` among them. Then: port
-buffers, the scan ports' functional budgets, the shift-mode reset constraints, and the ECO repair once
-routing converges.
+(their offset was taken from the LEF, 12 nm off the tracks). Both are in run next-trunk. Its router passes left 41,392, 11,610, 10,220 and 751 markers, against
+57,931, 20,838, 18,641 and 7,832 here, with no ``Rect Only`` among them. Then: port
+buffers, and the ECO repair once routing converges.

@@ -15,6 +15,20 @@ sdc = "flow/lart_func.sdc"
 name = "shift"
 sdc = "flow/lart_shift.sdc"
 
+# Scan ports in functional mode, where scan_en and scan_mode are held low: the budgets of the
+# neighbouring ports on the same clock, as the functional SDC gives them
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+
 # Kit macro with the project's behavioural model (parity fault hook for the bench)
 [[macro]]
 name = "fakeram7_128x64"

@@ -24,7 +24,7 @@ on its typical-only Liberty with a 10% derate.
 | --- | --- | --- | --- |
 | setup at SS 0.63 V 100 C, 800 MHz, 5% OCV, 40 ps uncertainty | slack >= 0 | -77.8 ps, 71 endpoints (ECO repair off) | second-pass, sign-off |
 | hold at SS and FF | slack >= 0 | +20.0 ps at SS, -2.8 ps at FF on 15 endpoints | second-pass, sign-off |
-| scan shift mode, every corner | slack >= 0 | -2.2 ns setup and -74 ps removal, both from `rst_n` | second-pass, sign-off |
+| scan shift mode, every corner | slack >= 0 | -2.8 ps hold at FF on 15 endpoints, the functional paths; the `rst_n` misses of the full run (-2.2 ns setup, -74 ps removal) are gone with the shift constraints now in flow/lart_shift.sdc | second-pass, sign-off (timing checks rerun on its database) |
 | routed without violations | none | 3,669 router markers after ten passes, 2,768 of them on the double-width clock trunks | second-pass, sign-off |
 | DRC and LVS | no class beyond a stock block's | DRC fails in 16 rules (width and bend rules of the trunks); LVS finds 15 shorts | second-pass, sign-off |
 | micro-ALB hit latency | at most 5 cycles | 4 | second-pass, sign-off (bench) |
@@ -57,9 +57,11 @@ From here coverage runs in CI with the other function checks, and an RTL change 
 report, a review or a failing test.
 
 Open, each a row of signoff/pending: router markers, DRC and LVS (the double-width clock trunks, see
-runs/second-pass.rst), setup and hold in functional mode (the ECO stage has repair switched off until
-routing converges), the reset paths in shift mode, slew and unbuffered ports, and the scan ports'
-functional budgets, which no timing.port entry states. The trunk rule is now double spacing at minimum
+runs/second-pass.rst), setup and hold (the ECO stage has repair switched off until routing converges),
+and slew and unbuffered ports. The full run also failed sdc, for the scan ports' functional budgets, and
+slack in shift mode, for the reset paths; both were fixed in the configuration and the constraints, and
+`signoff run --only slack,sdc,constrained,exceptions` on the same database passed them. That change moves
+the exception figures of runs/signoff.csv, so the next full run is recorded again. The trunk rule is now double spacing at minimum
 width and the signal pins sit on the M5 tracks; a run with both (next-trunk in runs/README.rst) has not
 reached GDS. The hand-off views (`make views`) were not built.
 
