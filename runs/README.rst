@@ -83,11 +83,11 @@ excluded.
      - 3,669 router markers
      - 52,093 / 8,783 um2 placed (59.8% utilization)
    * - `next-trunk <second-pass.rst>`_
-     - 91d5ecf
-     - detailed route, passes 0 to 3 (running)
-     - +4.4 (after global route)
+     - 91d5ecf; ECO and finish eeff61b
+     - GDS; sign-off placement, routing, lvs, slack and electrical only
+     - -19.1 (sign-off, SS)
+     - -156
+     - met (+3.6 at FF)
      - 0
-     - +9.4 (FF)
-     - 0
-     - 751 router markers after pass 3
-     - 52,093 / not read
+     - 4 markers (sign-off routing)
+     - 52,093 / 8,833 um2 placed

@@ -1,5 +1,5 @@
 Second pass: chains by clock leaf, routed to GDS
-===============================================
+================================================
 
 This run took the full design from synthesis to GDS with the scripts of commit 5c75348, eight threads
 throughout (build/flow). It is the first run with a routed database, a GDS and a sign-off run in full.
@@ -154,8 +154,8 @@ misses come from the constraints, not the layout: ``rst_n`` has a 2.5 ns budget 
 the core-reset status synchronizer on ``pclk``, which the crossing bound of 1.25 ns then covers, and its
 early arrival meets the reset synchronizers' removal check directly. The sdc check asks for a
 timing.port entry for the scan ports in functional mode, and the electrical check finds 61 ports
-(the APB bus among them) that reach logic with no buffer, since no stage buffers ports yet. Each miss is
-a row of signoff/pending.
+(the APB bus among them) that reach logic with no buffer, since no stage buffers ports yet. Each miss went into signoff/pending, which now holds what run
+next-trunk left open.
 
 IR drop was 1.32% (9.3 mV) with VDD and VSS fed over their M7 pins and 3 mW for each macro, and power on
 the bench's workload at TT 54.7 mW, of which 47.6 mW is in the macros.
@@ -168,10 +168,56 @@ their clock's other ports. The shift-mode setup and removal misses and the sdc f
 left of slack is the functional setup and hold above. The exceptions rose from 16 to 18 and the excepted
 endpoints from 184 to 6,346, so runs/signoff.csv must be recorded again at the next full run.
 
+Run next-trunk
+--------------
+
+The trunk rule became double spacing at minimum width, and the signal pins moved onto the M5 tracks
+(their offset had been taken from the LEF, 12 nm off the tracks). Run next-trunk took both from
+synthesis to GDS in a folder of its own, with the scripts of commit 91d5ecf to the route stage and the
+ECO and finish scripts of commit eeff61b (ECO repair off). The router converged:
+
+=========  ==============  ==============
+pass       second-pass     next-trunk
+=========  ==============  ==============
+0          57,931          41,392
+1          20,838          11,610
+2          18,641          10,220
+3          7,832           751
+4          5,825           104
+5          4,941           24
+6          4,511           14
+7 to 10    4,207 to 3,677  14, then 4
+=========  ==============  ==============
+
+Detailed routing took 117 minutes against 153, with no ``Rect Only`` marker in any pass. On the
+extracted routes SS setup is -19.1 ps (TNS -156 ps, the walk head into the walk slots) and FF hold
++3.6 ps. ``signoff run ... --only placement,routing,lvs,slack,electrical`` on its database
+(build/signoff-next) gave, shortened:
+
+.. code-block:: text
+
+    PASS  placement    4 of 4 items passed
+    FAIL  lvs          7 of 8 items passed
+          fail pending/*: nothing fails under the pending row lart:lvs: remove the row
+    OPEN  routing      5 of 6 items passed
+          fail rules/Metal_Spacing/M4: 4: inst:u_alb.g_way[2].u_result.u_macro and
+               u_alb.g_way[0].u_result.read_data[0] at 73.884 81.288 um, and three more of the kind
+    OPEN  slack        41 of 42 items passed
+          fail setup/func/SS: -0.019075 ns, u_alb.walk_head_entry[0]$_SDFF_PP0_/QN to
+               u_alb.u_walk.g_slot[1].stored[150]$_DFF_P_/D; 20 of 21527 endpoints miss
+    OPEN  electrical   10 of 13 items passed
+          fail slew/func/SS: 29 pins over; fail port_buffers: 60 ports meet logic with no buffer
+
+The four routing markers lie where two macros are stacked: the M4 wire to the lowest pin
+(``read_data[0]``) of the upper macro runs too close to the macro below it, 81.288 um up. Hold passes in both modes at every corner, and LVS
+found no short or open.
+
+The floorplan check (18 items), the GDS layer check and the shift simulation through all nine chains
+passed on its final database. Its DRC, power, IR drop and function checks were not run, and it has no
+record in runs/signoff.csv.
+
 Next
 ----
 
-The trunk rule becomes double spacing at minimum width, and the signal pins move onto the M5 tracks
-(their offset was taken from the LEF, 12 nm off the tracks). Both are in run next-trunk. Its router passes left 41,392, 11,610, 10,220 and 751 markers, against
-57,931, 20,838, 18,641 and 7,832 here, with no ``Rect Only`` among them. Then: port
-buffers, and the ECO repair once routing converges.
+Port buffers, the ECO repair on a routed database with a handful of markers, and a full sign-off run
+of next-trunk's configuration with ``--record``.

@@ -14,19 +14,21 @@ the north edge, the M6 and M7 grid, and the pins of the wide buses on the south 
 
 ## Targets
 
-Figures come from the run named in the last column; runs/README.rst gives each run's commit. Run
-second-pass is the first full pass to GDS with a `signoff run` in full (scripts of commit 5c75348, sign-off
-figures in runs/signoff.csv). The block is not signed off: the run ended `SIGNOFF FAIL` on routing, drc,
-lvs, slack, electrical and sdc, and each miss is a row of signoff/pending. Every path through an SRAM rests
-on its typical-only Liberty with a 10% derate.
+Figures come from the run named in the last column; runs/README.rst gives each run's commit and
+runs/second-pass.rst describes both runs. Run second-pass is the first full pass to GDS with a
+`signoff run` in full (scripts of commit 5c75348, figures in runs/signoff.csv); it ended `SIGNOFF FAIL`
+on routing, drc, lvs, slack, electrical and sdc. Run next-trunk has the trunk and pin fixes of commit
+91d5ecf and went to GDS too, but sign-off ran only its placement, routing, lvs, slack and electrical
+checks. The block is not signed off, and each miss is a row of signoff/pending. Every path through an
+SRAM rests on its typical-only Liberty with a 10% derate.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 800 MHz, 5% OCV, 40 ps uncertainty | slack >= 0 | -77.8 ps, 71 endpoints (ECO repair off) | second-pass, sign-off |
-| hold at SS and FF | slack >= 0 | +20.0 ps at SS, -2.8 ps at FF on 15 endpoints | second-pass, sign-off |
-| scan shift mode, every corner | slack >= 0 | -2.8 ps hold at FF on 15 endpoints, the functional paths; the `rst_n` misses of the full run (-2.2 ns setup, -74 ps removal) are gone with the shift constraints now in flow/lart_shift.sdc | second-pass, sign-off (timing checks rerun on its database) |
-| routed without violations | none | 3,669 router markers after ten passes, 2,768 of them on the double-width clock trunks | second-pass, sign-off |
-| DRC and LVS | no class beyond a stock block's | DRC fails in 16 rules (width and bend rules of the trunks); LVS finds 15 shorts | second-pass, sign-off |
+| setup at SS 0.63 V 100 C, 800 MHz, 5% OCV, 40 ps uncertainty | slack >= 0 | -19.1 ps on 20 endpoints (ECO repair off); -77.8 ps on 71 in second-pass | next-trunk, sign-off slack |
+| hold at SS and FF | slack >= 0 | met in both modes (+3.6 ps at FF in the flow); -2.8 ps at FF on 15 endpoints in second-pass | next-trunk, sign-off slack |
+| scan shift mode, every corner | slack >= 0 | met; the `rst_n` misses of second-pass (-2.2 ns setup, -74 ps removal) went with the shift constraints now in flow/lart_shift.sdc | next-trunk, sign-off slack |
+| routed without violations | none | 4 markers, M4 spacing where the wire to an upper macro's read_data[0] pin passes the macro below; 3,669 in second-pass | next-trunk, sign-off routing |
+| DRC and LVS | no class beyond a stock block's | LVS clean; DRC not run on next-trunk, and in second-pass it failed 16 rules, most of them the double-width trunks' | next-trunk and second-pass, sign-off |
 | micro-ALB hit latency | at most 5 cycles | 4 | second-pass, sign-off (bench) |
 | main-ALB hit latency | at most 8 cycles | 7 | second-pass, sign-off (bench) |
 | micro-ALB throughput | 2 per cycle | 2 | second-pass, sign-off (bench) |
@@ -56,14 +58,12 @@ RTL freeze is declared at the commit that brings this README; the RTL is unchang
 From here coverage runs in CI with the other function checks, and an RTL change needs a reason from a
 report, a review or a failing test.
 
-Open, each a row of signoff/pending: router markers, DRC and LVS (the double-width clock trunks, see
-runs/second-pass.rst), setup and hold (the ECO stage has repair switched off until routing converges),
-and slew and unbuffered ports. The full run also failed sdc, for the scan ports' functional budgets, and
+Open, each a row of signoff/pending: router markers, DRC (not yet run with the trunks at minimum
+width), setup (the ECO stage has repair switched off; its repair branch has not run), and slew and
+unbuffered ports. The full run also failed sdc, for the scan ports' functional budgets, and
 slack in shift mode, for the reset paths; both were fixed in the configuration and the constraints, and
 `signoff run --only slack,sdc,constrained,exceptions` on the same database passed them. That change moves
-the exception figures of runs/signoff.csv, so the next full run is recorded again. The trunk rule is now double spacing at minimum
-width and the signal pins sit on the M5 tracks; a run with both (next-trunk in runs/README.rst) has not
-reached GDS. The hand-off views (`make views`) were not built.
+the exception figures of runs/signoff.csv, so the next full run is recorded again. The hand-off views (`make views`) were not built.
 
 Known weaknesses of the verification:
 
