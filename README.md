@@ -54,7 +54,7 @@ placement, macros, grid, power, ir, corners, parasitics, clocks, constrained, ex
 passed. The project's own checks passed on the final database: the floorplan check (18 items), the GDS
 layer check, the scan shift simulation through all nine chains and the four-state reset check.
 
-RTL freeze is declared at the commit that brings this README; the RTL is unchanged since commit 06382fa.
+RTL freeze was declared at commit 430bc7d; the RTL is unchanged since commit 06382fa.
 From here coverage runs in CI with the other function checks, and an RTL change needs a reason from a
 report, a review or a failing test.
 
@@ -63,7 +63,8 @@ width), setup (the ECO stage has repair switched off; its repair branch has not 
 unbuffered ports. The full run also failed sdc, for the scan ports' functional budgets, and
 slack in shift mode, for the reset paths; both were fixed in the configuration and the constraints, and
 `signoff run --only slack,sdc,constrained,exceptions` on the same database passed them. That change moves
-the exception figures of runs/signoff.csv, so the next full run is recorded again. The hand-off views (`make views`) were not built.
+the exception figures of runs/signoff.csv, so the next full run is recorded again. The hand-off views
+(`make views`) were not built.
 
 Known weaknesses of the verification:
 
