@@ -13,6 +13,21 @@ foreach corner [list $::env(SIGNOFF_CORNER_SETUP) $::env(SIGNOFF_CORNER_HOLD)] {
   read_spef -corner $corner $flow/$start.spef
 }
 set ::clock_tree_built 1
+
+# The clock trunks leave the trunk rule (double spacing) here. The detailed router of an ECO
+# session rewrites every net that carries the rule and drops the TAPER flag from its pin
+# segments, so a later session reads a pin segment 27 nm from an M2 rail as a spacing marker
+# (205 in the third round of the closing run's first ECO rerun). Without the rule the ECO's
+# router works to the layers' own spacing on every net, and the trunks keep the double
+# spacing that detailed routing gave them wherever the ECO does not reroute them.
+set trunk_rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr trunk_rules
+  }
+}
+puts "eco: round $round, trunk rule taken from $trunk_rules nets"
 read_flow_sdc
 use_platform_rc
 keep_cells_out
@@ -49,13 +64,22 @@ foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW)} { lappend slow_clock_pins $pin }
 }
 
-set summary [format "eco: round $round starts at setup %.1f ps, hold %.1f ps, %d slew or capacitance misses, %d ports buffered far from the pin, %d slow register clock pins" \
-  $setup $hold $electrical [llength $far_ports] [llength $slow_clock_pins]]
+# Router violations that the last round left; the router runs again on them
+set left 0
+if {$round > 1} {
+  set handle [open $flow/6_eco_round.txt]
+  set text [read $handle]
+  close $handle
+  if {![regexp {router violations (\d+)} $text -> left]} { error "eco: no router violation count in $flow/6_eco_round.txt" }
+}
+
+set summary [format "eco: round $round starts at setup %.1f ps, hold %.1f ps, %d slew or capacitance misses, %d ports buffered far from the pin, %d slow register clock pins, %d router violations" \
+  $setup $hold $electrical [llength $far_ports] [llength $slow_clock_pins] $left]
 puts $summary
 foreach pin $slow_clock_pins {
   puts [format "eco: clock pin %s, slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
 }
-if {($setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $far_ports] && ![llength $slow_clock_pins]) || !$::env(ECO_REPAIR)} {
+if {($setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $far_ports] && ![llength $slow_clock_pins] && !$left) || !$::env(ECO_REPAIR)} {
   puts [expr {$::env(ECO_REPAIR) ? "eco: nothing to repair" : "eco: repair is off (ECO_REPAIR = 0)"}]
   if {$round == 1} {
     write_db $flow/6_eco.odb
@@ -66,7 +90,7 @@ if {($setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $far_ports] && !
   puts $handle "$summary\nno change to the database (ECO_REPAIR = $::env(ECO_REPAIR))"
   close $handle
   set handle [open $flow/6_eco_round.txt w]
-  puts $handle "clean after round $round"
+  puts $handle "clean after round $round\nrouter violations $left"
   close $handle
   exit
 }
@@ -273,5 +297,6 @@ set handle [open $reports/6_eco_rounds.txt [expr {$round == 1 ? "w" : "a"}]]
 puts $handle "$summary\n$result"
 close $handle
 set handle [open $flow/6_eco_round.txt w]
-puts $handle [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 ? "clean after round $round" : "open after round $round"}]
+puts $handle [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $violations == 0 ? "clean after round $round" : "open after round $round"}]
+puts $handle "router violations $violations"
 close $handle
