@@ -11,11 +11,11 @@ control, status and event counters. The ports and their behaviour are defined in
 interface specification, and the implementation, floorplan and budgets in the Lleida-ART block
 specification. The chip has sixteen copies, one in each core.
 
-In the closing run the block is a 209.628 x 104.760 um rectangle with the long edge south. The wide
-buses have their pins on the south edge, and the APB, clock, reset and scan pins are on the north edge,
-all on M5. The supply pins are the M7 straps over the whole block. The block is not signed off yet. The
-README states its status and lists each open item with its figure, and until sign-off the views come
-from the final database of the closing run.
+The block is a 209.628 x 104.760 um rectangle with the long edge south. The wide buses have their
+pins on the south edge, and the APB, clock, reset and scan pins are on the north edge, all on M5. The
+supply pins are the M7 straps over the whole block. This is release 1.0 of the block: the views and
+every figure below come from the final database of run release, which sign-off passed with the
+release bars applied.
 
 Hand-off views
 --------------
@@ -71,22 +71,23 @@ test control        ``scan_en`` and ``scan_mode`` are held low in functional use
 ==================  ==========================================================================
 
 The block has a clock tree of its own for each clock, from its pin to the registers. The figures are
-those of the closing run's final database with extracted parasitics, from the timing reports of
+those of the release run's final database with extracted parasitics, from the timing reports of
 ``make reports``. Insertion delay is the clock arrival at a register's clock pin after the edge at the
 block's pin, and skew is the spread between the earliest and the latest register.
 
 ========  ======  ======  ======================================  =========
 clock     corner  sinks   insertion delay, min / mean / max (ps)  skew (ps)
 ========  ======  ======  ======================================  =========
-``clk``   SS      10,369  326.7 / 365.7 / 424.2                   97.5
-``clk``   FF      10,369  193.4 / 215.2 / 260.4                   67.0
-``pclk``  SS      53      146.8 / 160.1 / 169.1                   22.4
-``pclk``  FF      53      84.5 / 91.5 / 96.3                      11.8
+``clk``   SS      10,369  333.5 / 375.2 / 436.9                   103.4
+``clk``   FF      10,369  195.5 / 220.0 / 266.7                   71.2
+``pclk``  SS      53      152.8 / 165.9 / 174.7                   21.9
+``pclk``  FF      53      87.4 / 94.2 / 98.9                      11.5
 ========  ======  ======  ======================================  =========
 
-The registers at the ports of each interface are clocked within 41 ps of each other and within 7 ps of
-the mean at SS, which is the point that the port budgets count from. The nine SRAM clock pins arrive 19
-to 33 ps after that mean at SS.
+The registers at the ports of each interface are clocked within 43 ps of each other and their mean
+lies within 10 ps of the mean over all registers at SS, which is the point that the port budgets count
+from (the single ``pclk`` registers behind ``scan_out[8]`` and ``presetn`` within 13 ps). The nine SRAM
+clock pins arrive 18 to 32 ps after that mean at SS.
 
 Every flop other than the two of each reset synchronizer resets synchronously, so a reset takes effect
 only while its clock runs. The release is synchronized inside the block, and ``rst_n`` and ``presetn``
@@ -124,9 +125,9 @@ ports                                             clock     input budget  output
 every timed port in ``shift``                     both      2.5 ns        2.5 ns
 ================================================  ========  ============  =============
 
-For example, at SS in the closing run ``clk`` reached the block's registers 366 ps after its pin, on
+For example, at SS in the release run ``clk`` reached the block's registers 375 ps after its pin, on
 average. If the chip's tree clocks the load/store unit's request register together with the block's
-registers, which means 366 ps after the block's ``clk`` pin at SS, the request must reach the ``req0_*``
+registers, which means 375 ps after the block's ``clk`` pin at SS, the request must reach the ``req0_*``
 pins within 500 ps of that register's clock edge.
 
 The SDC of each mode drives each input with a ``BUFx4_ASAP7_75t_R`` and loads each output with 6 fF,
@@ -141,19 +142,19 @@ Timing margins
 
 A block's hold reads a few picoseconds worse in the chip's flat timing than alone, so we aim to leave
 about 5 ps of hold slack at FF inside the block, on top of the SDC's 8 ps hold uncertainty. The ECO stage
-repairs hold at FF to a margin of 8 ps and setup at SS to a margin of 5 ps. The figures below are
-sign-off's on the closing run's final database.
+repairs hold at FF to a margin of 8 ps and setup at SS to a margin of 5 ps, and stops once both are
+met. The figures below are sign-off's on the release run's final database.
 
 =====================  =====================================  =========================  ============
 check                  aim                                    measured                   run
 =====================  =====================================  =========================  ============
-setup, ``func``, SS    slack at least 0, repaired to +5 ps    +29.1 ps                   closing
-hold, ``func``, FF     about +5 ps left, repaired to +8 ps    +8.2 ps                    closing
-hold, ``func``, SS     slack at least 0                       +24.4 ps                   closing
+setup, ``func``, SS    slack at least 0, repaired to +5 ps    +30.7 ps                   release
+hold, ``func``, FF     about +5 ps left, repaired to +8 ps    +6.4 ps                    release
+hold, ``func``, SS     slack at least 0                       +22.8 ps                   release
 =====================  =====================================  =========================  ============
 
-The block leaves 8.2 ps of hold slack at FF, so a chip whose flat timing reads the block's hold up to
-8 ps worse than the block alone still meets it.
+The block leaves 6.4 ps of hold slack at FF (``u_alb.m_key[13]`` to ``u_alb.w_key[13]``), so a chip
+whose flat timing reads the block's hold up to 6 ps worse than the block alone still meets it.
 
 Slack on a path through a macro is an estimate, as described under Memories.
 
@@ -204,9 +205,9 @@ Supply pins and grid
 ~~~~~~~~~~~~~~~~~~~~
 
 The supply pins are the block's vertical M7 straps, ``VDD`` and ``VSS``, which the chip's grid must
-connect to on M7. The closing run has 18 ``VDD`` and 19 ``VSS`` pin shapes on M7. In each strap layer
-``VDD`` and ``VSS`` alternate at half the pitch. The track shares are from the grid stage of the closing
-run, against a limit of 25% on M6 and on M7.
+connect to on M7. The release run has 18 ``VDD`` and 19 ``VSS`` pin shapes on M7. In each strap layer
+``VDD`` and ``VSS`` alternate at half the pitch. The track shares are from the floorplan check of the
+release run's final database, against a limit of 25% on M6 and on M7.
 
 =====  ==========  ======================================  ========  ========  =====================
 layer  direction   use                                     width     pitch     share of tracks
@@ -228,12 +229,12 @@ drop up to the pins adds to the block's own, so the chip's grid has what the blo
 ============================================  ==============================  ============
 figure                                        value                           run
 ============================================  ==============================  ============
-power on the bench's workload, TT             54.5 mW, 47.6 mW of it in the   closing
+power on the bench's workload, TT             54.6 mW, 47.6 mW of it in the   release
                                               macros (estimate)
-static IR drop on ``VDD``                     8.7 mV, 1.25% (estimate)        closing
-static IR drop on ``VSS``                     10.1 mV, 1.44% (estimate)       closing
-share of the 21 mV used inside the block      41% on ``VDD``, 48% on ``VSS``  closing
-left for the chip's drop up to the pins       12.3 mV on ``VDD``, 10.9 mV on  closing
+static IR drop on ``VDD``                     8.7 mV, 1.25% (estimate)        release
+static IR drop on ``VSS``                     10.1 mV, 1.44% (estimate)       release
+share of the 21 mV used inside the block      41% on ``VDD``, 48% on ``VSS``  release
+left for the chip's drop up to the pins       12.3 mV on ``VDD``, 10.9 mV on  release
                                               ``VSS``
 ============================================  ==============================  ============
 
@@ -303,5 +304,6 @@ that the chip team should know about are these:
   They carry the RTL's direct walk result and reread at wake, and leave out two smaller departures.
 - The four-state reset check simulates a Yosys-elaborated copy of the RTL, because Icarus cannot read
   some of its variable indices into packed arrays.
-- The final database of the closing run lost the router's patches in the ECO, so sign-off's routing and
-  drc checks failed on it. The ECO stage was mended, but the mended flow has not yet run to sign-off.
+- The DRC deck ran on 47 of the block's 231 windows, as sign-off draws them.
+- The ECO stage routes without the clock trunks' double-spacing rule. In the release run 79 of the 557
+  trunk nets changed shape in the ECO and follow the layers' own spacing only.

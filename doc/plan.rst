@@ -376,7 +376,9 @@ Floorplan
 The die is a 2:1 rectangle with the long edge south, sized for 52% starting utilization: the cells after
 synthesis plus the macros, over the core area. The floorplan script counts both areas in the netlist and
 derives the outline from them, so the outline follows the netlist and has no setting of its own. The
-figures below are those of the closing run (commit 27bc184).
+figures below are those of the closing run (commit 27bc184). The release run repeated every stage of
+the closing run up to detailed routing with the same scripts and the same databases, so the closing
+run's figures for those stages in this plan are also the release's.
 
 ======================================  ======================================================
 step                                    closing run
@@ -534,7 +536,10 @@ Three things are added to the stock tree:
   two passes against the free branch's mean arrival.
 - Every net of the trees that reaches no register (the trunk) is routed at minimum width and double
   spacing. At double width the kit's deck flagged the trunks' wires and bends (M4.W.3, M5.AUX.3), and the
-  router left ``Rect Only`` markers.
+  router left ``Rect Only`` markers. The rule holds through detailed routing. The ECO stage takes it off
+  the nets before it routes, because its router rewrites every net under the rule and drops the taper
+  flag from the pin segments, which a later session then reads as spacing markers at the M2 rails.
+  Trunk wires that the ECO does not reroute keep their double spacing.
 
 After the tree the flow reorders the scan chains by clock leaf (section Test) and then repairs setup and
 hold at both corners, with a 10 ps hold margin over the SDC's uncertainty.

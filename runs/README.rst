@@ -93,7 +93,8 @@ excluded.
      - 52,093 / 8,833 um2 placed
    * - `closing <closing.rst>`_
      - a04a8cf RTL; scripts of 7c7f7bc, 64d78cf (ECO), 95fe30d (finish)
-     - GDS and sign-off in full (SIGNOFF FAIL on routing and drc: patches lost in the ECO)
+     - GDS and sign-off in full (SIGNOFF FAIL on routing and drc: patches lost in the ECO); the ECO
+       rerun with one round a session failed only on the pending rows, which nothing failed under
      - +29.1 (sign-off, SS)
      - 0
      - +8.2 (FF)
@@ -109,3 +110,13 @@ excluded.
      - 0
      - not routed
      - 591,894 um of wire against 594,491 with the gap
+   * - `release <release.rst>`_
+     - a04a8cf RTL; stages to detailed routing at a6513d4 (scripts of 7c7f7bc), ECO, finish and sign-off
+       at 771b07a (ECO of bd001fe); fresh clone and empty build folder
+     - GDS and sign-off in full, with and without the release bars (SIGNOFF PASS); release 1.0
+     - +30.7 (sign-off, SS)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 router markers; DRC nothing beyond the 16 stock rules
+     - 51,593 / 8,833 um2 placed (53.9% of the core less macros and halos)

@@ -8,24 +8,30 @@ both were mended on the way, as told below. It is the first run in which the ECO
 routed database. Each class of violation that runs second-pass and next-trunk left is
 taken in turn below, with its cause, its fix and the figures before and after.
 
-===================================  ===============================  ==================================
-class                                before (run)                     after (run closing)
-===================================  ===============================  ==================================
-router markers                       4, M4 spacing at the stacked     0
+===================================  ===============================  ==========  =============
+class                                before (run)                     after       after
+                                                                      (closing)   (release)
+===================================  ===============================  ==========  =============
+router markers                       4, M4 spacing at the stacked     0           0
                                      macros (next-trunk)
-DRC rules beyond a stock block's     16 (second-pass); not run on     0
+DRC rules beyond a stock block's     16 (second-pass); not run on     0           0
                                      next-trunk
-setup at SS, sign-off                -19.1 ps on 20 endpoints         +29.1 ps
+setup at SS, sign-off                -19.1 ps on 20 endpoints         +29.1 ps    +30.7 ps
                                      (next-trunk)
-hold at FF, sign-off                 met, +3.6 ps in the flow         +8.2 ps
+hold at FF, sign-off                 met, +3.6 ps in the flow         +8.2 ps     +6.4 ps
                                      (next-trunk)
-slew over Liberty's limit at SS      29 pins (next-trunk)             0
-ports reaching logic unbuffered      60 (next-trunk)                  0
-register clock-pin slew at TT        2 pins over 60 ps (first         0
+slew over Liberty's limit at SS      29 pins (next-trunk)             0           0
+ports reaching logic unbuffered      60 (next-trunk)                  0           0
+register clock-pin slew at TT        2 pins over 60 ps (first         0           0
                                      sign-off of this run)
-database wire missing from the GDS   7 ends of 3 to 6 nm (first       0
+database wire missing from the GDS   7 ends of 3 to 6 nm (first       0           0
                                      sign-off of this run)
-===================================  ===============================  ==================================
+===================================  ===============================  ==========  =============
+
+The closing column gives the figures of this run's one-round ECO database for the router markers and
+DRC, and of its final database for the rest; that final database lost the router's patches, as told
+under Sign-off. The release column is run release (runs/release.rst): the same stages up to detailed
+routing, rebuilt in an empty build folder, with the ECO of commit bd001fe, and ``SIGNOFF PASS``.
 
 Run next-trunk used the scripts of commit 91d5ecf (ECO and finish of eeff61b), and run second-pass
 those of commit 5c75348. This run's figures come from the final database, built by the scripts of
@@ -236,12 +242,60 @@ first round, now a session of its own, repeated the first round above exactly (2
 router violations, setup +29.1 ps, hold +5.7 ps, 3 slew misses) and wrote its database before the
 extraction. Its second round started from that database and routed to 0 violations in five passes
 (1,967, 857, 834, 22, 0), more than before because the patches were now in place. In its third round
-the router stopped once on a pin with no access point (DRT-1231 at
-``u_alb.entry_state[2][0]$_SDFFE_PP0P_/SI``), and the stage freed that pin's net and routed again. The
-rerun was still in that route when this record was last written, so it has no sign-off yet.
+(one repair buffer, 16 nets) the router stopped once on a pin with no access point (DRT-1231 at
+``u_alb.entry_state[2][0]$_SDFFE_PP0P_/SI``); the stage freed that pin's net and routed again, and the
+route ended with 210 violations. The round still wrote ``clean after round 3``, because its test
+looked at setup, hold, slew and capacitance and not at the router's count (build/flow/logs/eco.log)::
+
+    round 2: 125 nets changed, 119 rerouted, 0 router violations; setup 29.0 ps, hold 8.2 ps,
+             1 slew or capacitance misses
+    round 3: 16 nets changed, 15 rerouted, 210 router violations; setup 28.7 ps, hold 8.1 ps,
+             0 slew or capacitance misses
+    clean after round 3
+
+Of the 210 markers (build/flow/reports/6_eco_drc.rpt), 205 were M2 spacing between a clock trunk net
+and a supply rail, 27 nm apart, spread over the whole die, and five were shorts between two nets of the
+round's own reroute. The count reached 210 in the first pass and stayed there through every pass of
+the retry. The trunk nets carry the trunk rule of double spacing (implementation plan, section
+Clock tree). Against the routed database, the first ECO round had changed the shape of 491 of the 557
+trunk nets and written 554 of them back with no taper flag on their pin segments (DEF of 6_route.odb
+against DEF of the round's database). The round that writes such a segment routes it as tapered, at
+the layer's own spacing, but the next session reads it as trunk wire and holds it to 36 nm. One of the
+205 markers, on ``clknet_0_u_req.g_stage_a[0].a_clk`` at (27.67, 3.25) um, lies on such a pin segment on
+M2, 27 nm above the rail; the others were not read one by one.
+
+``make signoff SIGNOFF_RECORD=--record`` on the final database of that rerun passed 26 checks, and
+failed routing and drc only because nothing failed under their pending rows any more (sign-off holds a
+net with a non-default rule to the LEF's spacing, and the markers above are not the LEF's). The rows
+were removed (commit 771b07a).
+
+Commit bd001fe mends both causes in the ECO stage: each round takes the trunk rule off the nets before
+it routes, so the router holds the trunks to the layers' own spacing, and a round that leaves router violations is open and makes the next round route again. Run release
+(runs/release.rst) rebuilt the block in an empty build folder and ran the mended ECO. Its stages up to
+detailed routing gave the same databases as this run (6_route.odb is byte for byte the same); its ECO
+took two rounds and its sign-off passed::
+
+    round 1: 265 nets changed, 236 rerouted, 0 router violations; setup 30.4 ps, hold 5.1 ps,
+             3 slew or capacitance misses
+    round 2: 174 nets changed, 166 rerouted, 0 router violations; setup 30.7 ps, hold 6.4 ps,
+             0 slew or capacitance misses
+    clean after round 2
+
+=====  ===========================================  ========  =======  ==============================
+round  cells added                                  nets      route    router passes (violations)
+                                                    rerouted
+=====  ===========================================  ========  =======  ==============================
+1      18 port, 2 clock, 2 repair and 7 hold        236       9 min    2,049, 120, 89, 5, 4, 4, 0
+       buffers
+2      3 repair and 5 hold buffers                  166       7 min    1,485, 101, 61, 4, 4, 0
+=====  ===========================================  ========  =======  ==============================
+
+With the rule off, the first pass of each route starts from about 2,000 markers rather than 3,400, and
+after both rounds 79 of the 557 trunk nets differ in shape from the routed database; the others lost
+only their taper flags, which mean nothing without the rule.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed on commit eab5826 in 22 minutes, on a
-machine busy with the ECO rerun.
+machine busy with the ECO rerun, and on commit 771b07a in 16 minutes.
 
 Two earlier misses of this run were mended on the way and are described above: the slow register
 clock pins and the pin-buffer slew (ECO rounds and clock buffers, commits d080d55 and 64d78cf), and

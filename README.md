@@ -7,64 +7,70 @@ threads, and returns an ASCE or a program-interruption code on two result ports.
 a 16-entry micro-ALB in flops and a 512-entry, four-way main ALB in nine 128x64 SRAM macros, and misses
 are walked through the DUCT, access list, ASTE and authority table over a 128-bit table-fetch port.
 
-![lart cells by unit](runs/closing-units.png)
+![lart cells by unit](runs/release-units.png)
 
-The picture is the final database of run closing (runs/closing.rst), drawn by `make reports` with the
+The picture is the final database of run release (runs/release.rst), drawn by `make reports` with the
 routing and fill hidden: the nine macros in two rows at the north edge, the standard cells coloured by
 top-level unit, and the signal pins on the south and north edges. The routed layout is
-runs/closing-final.png.
+runs/release-final.png.
+
+Release 1.0 is tag `lart-1.0`. Its RTL, constraints, flow and sign-off configuration are those of commit
+771b07a, on which run release built the block and `make signoff` ended `SIGNOFF PASS`; the tagged commit
+adds only the records of that run.
 
 ## Targets
 
-Figures come from run closing, the RTL of commit a04a8cf from synthesis to GDS with eight threads
-(scripts of commit 7c7f7bc to detailed routing, 64d78cf for the ECO and 95fe30d for the finish
-stage), and from `make signoff SIGNOFF_RECORD=--record` on its final database (runs/signoff.csv).
-That run ended `SIGNOFF FAIL` on routing and drc, and every other check passed. The ECO stage had
-run its three rounds in one session, and each extraction dropped the router's patches, so the final
-database lacks them. The block is therefore not signed off, and both misses are rows of
-signoff/pending. Every path through an SRAM rests on its typical-only Liberty with a 10% derate.
+Figures come from run release (runs/release.rst): a fresh clone with an empty build folder, eight
+threads, the RTL of commit a04a8cf from synthesis to GDS. Its stages up to detailed routing ran at
+commit a6513d4, whose scripts for them are unchanged since commit 7c7f7bc; the ECO, the finish stage
+and sign-off ran at commit 771b07a (ECO of bd001fe, finish of 95fe30d). `make signoff
+SIGNOFF_RECORD=--record` on its final database ended `SIGNOFF PASS` (runs/signoff.csv), and so did
+`signoff run signoff/lart.toml --release` on the same database. signoff/pending is empty. Every path
+through an SRAM rests on its typical-only Liberty with a 10% derate.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 800 MHz, 5% OCV, 40 ps uncertainty | slack >= 0 | +29.1 ps (apb_purge into an event counter); -19.1 ps in run next-trunk | closing, sign-off slack |
-| hold at SS and FF | slack >= 0, about 5 ps left at FF | +8.2 ps at FF, +24.4 ps at SS, both modes | closing, sign-off slack |
-| scan shift mode, every corner | slack >= 0 | met | closing, sign-off slack |
-| routed without violations | none | the router left 0 markers after detailed routing and after every ECO round, and sign-off routing passed on the one-round ECO database; the final database misses the router's patches (Min_Area 14,154 on M2 and more, sign-off routing failed) | closing |
-| DRC and LVS | no class beyond a stock block's | LVS passed; DRC failed V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3 where the patches are missing. On the one-round ECO database of the same run, DRC found nothing beyond the 16 stock-block rules | closing, sign-off drc and lvs |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 misses; 567 port buffers at placement, 18 more at far pins in the ECO | closing, sign-off electrical |
-| register clock-pin slew at TT | at most 60 ps | 41.4 ps worst (two pins at 74.6 ps before the ECO gave them a buffer) | closing, sign-off clocks |
-| die area (goal) | at most 22,100 um2 | 21,961 um2 (209.628 x 104.760 um) | closing, sign-off goals |
-| micro-ALB hit latency (goal) | at most 5 cycles | 4 | closing, sign-off bench and goals |
-| main-ALB hit latency (goal) | at most 8 cycles | 7 | closing, sign-off bench and goals |
-| micro-ALB throughput | 2 per cycle | 2 | closing, sign-off bench |
-| main-ALB throughput | 1 per cycle | 1 | closing, sign-off bench |
-| instances | about 48,000 (ceiling 96,000) | 51,593 after synthesis, 56,950 placed after the tree and repair | closing, sign-off size and floorplan check |
-| utilization | starting 52% | 52.0% at the floorplan; 53.9% of the core less macros and halos after routing | closing, floorplan check and `make reports` |
-| SLVT share | at most 32% | 9.9% of the final cells | closing, floorplan check |
-| outline | 2:1, long edge south | 209.628 x 104.760 um die, 2.001:1 | closing, floorplan check |
-| grid on M6 and M7 | at most 25% of tracks | 12.6% and 13.0% | closing, floorplan check |
-| no shape above M7 in the GDS | none | none | closing, GDS layer check |
-| static IR drop | at most 3% per rail | 1.44% on VSS (10.1 mV), 1.25% on VDD (8.7 mV), with 3 mW a macro | closing, sign-off ir |
+| setup at SS 0.63 V 100 C, 800 MHz, 5% OCV, 40 ps uncertainty | slack >= 0 | +30.7 ps (apb_purge into an event counter); -19.1 ps in run next-trunk | release, sign-off slack |
+| hold at SS and FF | slack >= 0, about 5 ps left at FF | +6.4 ps at FF, +22.8 ps at SS, both modes | release, sign-off slack |
+| scan shift mode, every corner | slack >= 0 | met (setup +913 ps at SS, hold +6.4 ps at FF) | release, sign-off slack |
+| routed without violations | none | 0 router markers after detailed routing and after both ECO rounds; sign-off routing passed | release |
+| DRC and LVS | no class beyond a stock block's | LVS passed; DRC found nothing beyond the 16 rules that stock blocks break (26,321 markers in them, 47 of 231 windows) | release, sign-off drc and lvs |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 misses; 567 port buffers at placement, 18 more at far pins in the ECO | release, sign-off electrical |
+| register clock-pin slew at TT | at most 60 ps | 41.4 ps worst (two pins at 74.6 ps in run closing before the ECO gave them a buffer) | release, sign-off clocks |
+| die area (goal) | at most 22,100 um2 | 21,961 um2 (209.628 x 104.760 um) | release, sign-off goals |
+| micro-ALB hit latency (goal) | at most 5 cycles | 4 | release, sign-off bench and goals |
+| main-ALB hit latency (goal) | at most 8 cycles | 7 | release, sign-off bench and goals |
+| micro-ALB throughput | 2 per cycle | 2 | release, sign-off bench |
+| main-ALB throughput | 1 per cycle | 1 | release, sign-off bench |
+| instances | about 48,000 (ceiling 96,000) | 51,593 after synthesis, 56,960 placed after the tree, repair and ECO | release, sign-off size and floorplan check |
+| utilization | starting 52% | 52.0% at the floorplan; 53.9% of the core less macros and halos after routing | release, floorplan check and `make reports` |
+| SLVT share | at most 32% | 9.9% of the final cells | release, floorplan check |
+| outline | 2:1, long edge south | 209.628 x 104.760 um die, 2.001:1 | release, floorplan check |
+| grid on M6 and M7 | at most 25% of tracks | 12.6% and 13.0% | release, floorplan check |
+| no shape above M7 in the GDS | none | none | release, GDS layer check |
+| static IR drop | at most 3% per rail | 1.44% on VSS (10.1 mV), 1.25% on VDD (8.7 mV), with 3 mW a macro | release, sign-off ir |
 
 The die-area goal is the outline that the synthesized area and the nine macros give at the starting
-utilization; closure was done inside it. Power on the bench's workload at TT is 54.5 mW, 47.6 mW of it in the macros (their Liberty power and 3 mW each on top, as sign-off counts them).
+utilization; closure was done inside it. Power on the bench's workload at TT is 54.6 mW, 47.6 mW of it in the macros (their Liberty power and 3 mW each on top, as sign-off counts them).
 
 ## Status
 
 Closed: the specifications and the review table, the Murphi models (rerun with the RTL's refinements),
 the full-size RTL, the testbench (coverage 100% of lines and branches), the proofs of the slow-result
 reservation, the constraints for both modes, the flow from synthesis to GDS as make stages, the
-hand-off views with their own check, and the hand-off reports. On the final database of run closing,
-sign-off's lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-constrained, exceptions and goals passed (26 checks). The project's own checks in `make signoff`
-passed on the same database: the floorplan check (18 items), the GDS layer check, the scan shift
-simulation through all nine chains and the four-state reset check. `make views` passed its own check.
+hand-off views with their own check, the hand-off reports, and sign-off. On the final database of
+run release all 28 checks of sign-off that had something to judge passed (`SIGNOFF PASS`), and with
+the release bars the record check against runs/signoff.csv passed as well. The project's own checks in
+`make signoff` passed on the same database: the floorplan check (18 items), the GDS layer check, the
+scan shift simulation through all nine chains and the four-state reset check. `make views` and `make reports` ran on that database, and the views
+passed their own check.
 
-Open, each a row of signoff/pending: routing and drc, from the patches that the final database lost
-in the ECO. The ECO now runs each round in an OpenROAD session of its own and writes the database
-before it extracts (commit 34a8eb8); that configuration has not yet been run to sign-off. Release 1.0
-is not made, since it needs `SIGNOFF PASS`.
+Open: nothing in signoff/pending. Run closing's first final database failed routing and drc because
+its ECO ran three rounds in one session and lost the router's patches; the rerun with one round a
+session (commit 34a8eb8) failed sign-off only on the two pending rows, since nothing failed under them
+any more, but its third round ended with 210 router markers that its own count ignored, 205 of them at clock trunks whose taper flags the ECO's router had dropped. Commit
+bd001fe takes the trunk rule off in the ECO and keeps a round with router markers open, and run release
+ran with it (runs/closing.rst, runs/release.rst). The known weaknesses below stay.
 
 RTL freeze was declared at commit 430bc7d. The RTL changed once since, in commit a04a8cf, where the walk
 head register became one-hot because the worst setup paths of run next-trunk ran through its decode.
@@ -92,14 +98,17 @@ Known weaknesses:
 - The DRC deck ran on 47 of the die's 231 windows, as sign-off draws them.
 - The ECO's detailed route can stop on a pin with no access point (DRT-1231). The stage then frees
   that net and routes again, up to six times. It happened in a trial on the routed database of run
-  next-trunk and in the third round of the closing run's ECO rerun.
+  next-trunk and in the third round of the closing run's ECO rerun, not in run release.
+- The ECO stage routes without the clock trunks' double-spacing rule (see the implementation plan,
+  section Clock tree). In run release 79 of the 557 trunk nets changed shape in the ECO, and those
+  changes follow the layers' own spacing only.
 - The abstract LEF obstructs all of M7, supply straps included, so the chip can reach the block's
   supplies only at its M7 pins. The Liberty models are for mode func only and carry no OCV derates, and
   `rst_n` and `presetn` have no hold arcs in them.
 - In shift mode OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the
   project's shift-mode timing report (`make reports`) leaves the gated registers untimed. Sign-off
   times them.
-- The clock tree's skew at SS is about 97 ps (insertion 327 to 424 ps); the tree stage balances gated
+- The clock tree's skew at SS is about 103 ps (insertion 334 to 437 ps); the tree stage balances gated
   against free branches only coarsely.
 
 ## Using it
