@@ -33,6 +33,11 @@ figures of runs/signoff.csv among them. Lines from its output, shortened::
     PASS  record       21 of 21 items passed
     SIGNOFF PASS lart: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+On the tagged commit (46270c9) itself, in the same clone, ``make signoff SIGNOFF_RECORD=--release``
+found every stage up to date and ended ``SIGNOFF PASS`` with 29 checks passed, and the project's own
+checks passed again. ``make views`` there found every view and its check up to date. CI
+(``.ci/run`` in a fresh clone with an empty HOME) passed on the tagged commit in 16 minutes.
+
 Main figures
 ------------
 
@@ -147,7 +152,7 @@ Not checked
 
 - The DRC deck ran on 47 of the die's 231 windows, as sign-off draws them. The SRAM macro has no layout
   in the kit and is a black box in DRC and LVS, and the kit has no device-level LVS deck.
-- The stages before the ECO were not run again at the tagged commit; their inputs there are the same
-  as at commit a6513d4, where they ran.
+- No stage of the flow ran at the tagged commit, where make found each up to date: the stages before
+  the ECO ran at commit a6513d4, and the ECO and finish stages at commit 771b07a, with the same inputs.
 - In the IR report the 359 data inputs toggle 0.1 times a ``clk`` cycle, because the simulation could
   not trace the ports.

@@ -16,7 +16,9 @@ runs/release-final.png.
 
 Release 1.0 is tag `lart-1.0`. Its RTL, constraints, flow and sign-off configuration are those of commit
 771b07a, on which run release built the block and `make signoff` ended `SIGNOFF PASS`; the tagged commit
-adds only the records of that run.
+(46270c9) adds only the records of that run. On the tagged commit, in the same build folder, `make
+signoff SIGNOFF_RECORD=--release` found every stage up to date and ended `SIGNOFF PASS` (29 checks), and
+CI passed in 16 minutes.
 
 ## Targets
 
