@@ -22,7 +22,7 @@ ECO_DB := $(FLOW_DIR)/6_eco.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: check-stream-cases all platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: check-stream-cases all eco-source base patch platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
 
 all: place
 
@@ -32,8 +32,26 @@ platform:
 	  --settings "$(PLATFORM_DIR)" --outputs $(PLATFORM_DIR)/manifest.txt \
 	  -- python3 flow/setup_platform.py --out $(PLATFORM_DIR)
 
+# Release 1.1 sources in build/eco. Files whose content is unchanged keep their dates.
+eco-source:
+	@rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new && cp -r rtl tb sim $(ECO_SOURCE).new/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE).new < $$patch || { echo "eco-source: $$patch does not apply" >&2; exit 1; }; \
+	done
+	@mkdir -p $(ECO_SOURCE) && rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/ && rm -rf $(ECO_SOURCE).new
+	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
+
+# Release 1.0's final database, rebuilt by its own make in an export of its commit. Its
+# stages are stamped by content there, so an unchanged base is not run again.
+base:
+	@if [ "$$(cat $(BASE_DIR)/.commit 2>/dev/null)" != $(BASE_COMMIT) ]; then \
+	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) && \
+	  echo $(BASE_COMMIT) > $(BASE_DIR)/.commit; \
+	fi
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE_DIR) finish
+
 # Synthesis
-synth: platform
+synth: platform eco-source
 	@$(STAGE) synth --inputs flow/synth.tcl flow/cell_report.py $(RTL_FILES) $(PLATFORM_DIR)/manifest.txt \
 	  --settings "$(call settings,$(SYNTH_VARS))" --outputs $(SYNTH_NETLIST) \
 	  -- bash -c 'yosys -c flow/synth.tcl && python3 flow/cell_report.py $(REPORTS_DIR)/1_synth_stat.json \
@@ -107,7 +125,7 @@ eco: drt
 	  --settings "$(call settings,$(ROUTE_VARS) DRT_END_ITER ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS ECO_PORT_REACH ECO_ROUNDS ECO_CLOCK_PIN_SLEW ECO_CLOCK_BUFFER)" --outputs $(ECO_DB) $(ECO_SPEF) \
 	  -- bash -c 'rm -f $(FLOW_DIR)/6_eco_round.txt; \
 	     for round in $$(seq $(ECO_ROUNDS)); do \
-	       env RCX_RULES=$(RCX_RULES) ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
+	       env RCX_RULES=$(RCX_RULES) ECO_ROUND=$$round ECO_START=$(FLOW_DIR)/6_route ECO_PATCH= $(OPENROAD) flow/eco.tcl || exit 1; \
 	       grep -q "^clean" $(FLOW_DIR)/6_eco_round.txt && break; \
 	     done; cat $(FLOW_DIR)/6_eco_round.txt'
 
@@ -146,7 +164,7 @@ signoff: finish
 	$(MAKE) check-floorplan CHECK_ODB=$(FINAL_DB) || status=1; \
 	$(PYTHON_EXE) flow/check_gds_layers.py $(FINAL_GDS) || status=1; \
 	bash tests/scan/run.sh $(FINAL_DB) $(CTS_CHAINS) || status=1; \
-	bash tests/xcheck/run.sh || status=1; \
+	RTL_DIR=$(ECO_SOURCE)/rtl bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed database
@@ -164,7 +182,7 @@ early: $(if $(filter $(GLOBAL_DB),$(EARLY_ODB)),global,place)
 # Lock, design, bench and mutants on the RTL
 # Coverage joined at RTL freeze
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function:
+function: eco-source
 	signoff run signoff/lart.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff-function
 
 # Scan shift simulation through every chain of the stitched database
@@ -172,8 +190,8 @@ scan-sim: scan
 	bash tests/scan/run.sh $(SCAN_DB)
 
 # Four-state reset simulation in Icarus
-xcheck:
-	bash tests/xcheck/run.sh
+xcheck: eco-source
+	RTL_DIR=$(ECO_SOURCE)/rtl bash tests/xcheck/run.sh
 
 ci:
 	$(MAKE) function

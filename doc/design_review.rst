@@ -2,7 +2,8 @@ Design review
 =============
 
 The architecture plan was reviewed before design work by reviewers who had no part in it, working concrete
-cases through it. A second reading of the plan and the requirements added four cases (R1 to R4). Each row
+cases through it. A second reading of the plan and the requirements added four cases (R1 to R4), and a
+reading of release 1.0 added R5, which release 1.1 fixes. Each row
 gives the failing case, how the design answers it, and the bench run, model or flow run that covers it.
 Bench runs are named by their plusargs in design.json. The Murphi models are described in models/README.rst.
 
@@ -118,3 +119,12 @@ Bench runs are named by their plusargs in design.json. The Murphi models are des
        an assertion in ``lart_arf`` flags a write while in reset or in the two cycles after.
      - bench ``test=reset_core`` (writes from the fifth edge on); unit bench ``lart_control_tb`` shows the
        assertion firing on edges 1, 3 and 4
+   * - R5
+     - high
+     - The EAX word had no parity. One flipped bit in a private entry's stored EAX can make it equal the
+       current CR8 EAX, and the entry then hits for a program that was never authorized.
+     - Bit 62 of each way's tag word holds the parity of its EAX slot, written by the fill. A mismatch in W
+       is a parity error of that way (no hit, valid bit cleared, counted, sticky bit set). A fill writes the
+       other ways' slots back as read, so their upsets stay visible.
+     - bench ``test=parity`` (upsets in each way's EAX slot, the upset equal to the current EAX on a
+       private entry, an upset in another way's slot across a fill of the same set)

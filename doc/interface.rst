@@ -233,6 +233,10 @@ main-ALB lookup. A private entry hits only when the EAX that it was
 authorized under equals the request's EAX. Neither level ever holds two valid entries with one key. A
 parity error in a main-ALB entry makes that way miss, invalidates it, and counts in ``PARITY_ERRORS``. When
 one lookup finds errors in several ways, each way counts and ``PARITY_WHERE`` gives the lowest of them.
+Parity covers each way's tag, its result and, from release 1.1, the EAX under which it was authorized.
+An upset of one bit in a stored EAX therefore never lets a private entry hit under another EAX. A fill
+rewrites the EAX of the other three ways of its set as it read them, so an upset in one of those is still
+found at its way's next lookup.
 
 The main ALB has 128 sets of four ways. The set of a key is ALEN bits 25 to 31 (``alen[6:0]``) with its top
 two bits inverted by the thread and P, that is ``alen[6:0] ^ {thread, P, 5'b0}``. A fill rewrites a valid
@@ -344,7 +348,7 @@ address    name                 access  contents
 0x18       ``WALKS``            RO      walks started
 0x1C       ``EXCEPTIONS``       RO      results with ``resN_exc`` high
 0x20       ``PURGES``           RO      purges (cycles in which a purge was accepted)
-0x24       ``PARITY_ERRORS``    RO      ways found with a parity error
+0x24       ``PARITY_ERRORS``    RO      ways found with a parity error in the tag, result or EAX
 0x28       ``STRAY_RESPONSES``  RO      fetch responses ignored because their slot had none outstanding
 =========  ===================  ======  ===========================================================
 

@@ -100,7 +100,8 @@ S      t+3      655 to 805   micro-ALB data select into the result-port register
                              the rewrite check turns the hit into a miss. Misses go to ``lart_alb``, whose
                              arbitration drives the macro address and enable, and the macros latch at t+3
 M      t+4      310          macro read data captured in flops beside the macros
-W      t+5      545          four tag compares, EAX compare for private entries, parity, hit way
+W      t+5      545          four tag compares, EAX compare for private entries, tag, result and EAX parity,
+                             hit way
 F      t+6      430          way select into a result-port register or the slow queue, micro-ALB fill
 =====  =======  ===========  ===============================================================================
 
@@ -147,7 +148,8 @@ bit 0 is the highest index.
 macro                      bits         field
 =========================  ===========  ========================================================
 tag, ways 0 to 3           63           parity, the XOR of bits 49 to 0
-\                          62:50        zero
+\                          62           parity of the way's EAX slot, the XOR of its 16 bits
+\                          61:50        zero
 \                          49:0         key as ``alb_key_t``: thread 49, P 48, ALEN 47:32,
                                         ALESN 31:24, access-list origin 23:0
 result, ways 0 to 3        63           parity, the XOR of bits 62 to 0
@@ -161,14 +163,17 @@ EAX                        63:48        EAX of way 3
 
 The tag word holds the whole key, and the compare does not depend on the index. The set index is
 ``alen[6:0] ^ {thread, P, 5'b0}``, so the two lists of the two threads fall in different quarters of the
-sets for small ALENs. The EAX word has no spare bit for parity, and an error in it is not
-detected.
+sets for small ALENs. The EAX word has no spare bit, so each way keeps the parity of its EAX slot in
+bit 62 of its own tag word, written by the same fill. A way whose slot disagrees with that bit is a
+parity error like a tag or result parity error.
 
 The 512 valid bits and the tree-PLRU state (three bits a set) are flops, which lets a purge clear the
 whole ALB at one edge. A parity error on lookup makes its way miss, clears its valid bit and is counted.
 Because the macros have no write mask, a fill is a read-modify-write over two macro cycles. The first
 cycle reads the set's four tag words and its EAX word. The second writes the chosen way's tag and result
-words and the EAX word with that way's field replaced, and sets the valid bit. The chosen way is a valid
+words and the EAX word with that way's field replaced, and sets the valid bit. The other three slots are
+written back exactly as read, and their parity bits stay in their own tag words, so an upset in another
+way's slot is still found at that way's next lookup. The chosen way is a valid
 way with the same key if there is one, else the PLRU victim. The main ALB thus never holds one key twice.
 Lookups yield both cycles.
 
@@ -599,5 +604,5 @@ Risks
   grow once a characterized view replaces it.
 - A clock gate sits early in the clock tree, and the logic that computes its enable has less than a
   full cycle.
-- The EAX macro has no parity. An upset EAX field can make a private entry miss, or hit under another
-  EAX.
+- Until release 1.1 the EAX macro had no parity, so an upset EAX field could make a private entry hit
+  under another EAX. Release 1.1 keeps each slot's parity in its way's tag word.

@@ -17,8 +17,17 @@ export SLVT_MAX_PCT := 32
 # by name, DFFHQx4 has no scan twin, and RVT serves only as the neighbours' driver
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
+# Release 1.1 sources: release 1.0's RTL, bench and models with the patches of eco/, in a copy
+export ECO_SOURCE := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# Release 1.0, rebuilt from its own commit as the start of the ECO
+BASE_COMMIT := 46270c983abb44f21f8d004ef76dd9ffaea4a793
+BASE_DIR := build/base-1.0
+BASE_FLOW := $(abspath $(BASE_DIR))/build/flow
+
 # Synthesis
-export RTL_FILES := rtl/lart_pkg.sv $(filter-out rtl/lart_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES := $(addprefix $(ECO_SOURCE)/,rtl/lart_pkg.sv $(filter-out rtl/lart_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 export SYNTH_CORNER := SS
 export SYNTH_CLOCK_PS := 1250
 export SYNTH_ADDER_MAP := +/choices/kogge-stone.v

@@ -5,14 +5,25 @@ source flow/load.tcl
 source flow/timing.tcl
 source flow/clock_report.tcl
 set round $::env(ECO_ROUND)
-set start [expr {$round == 1 ? "6_route" : "6_eco"}]
+set start [expr {$round == 1 ? $::env(ECO_START) : "$flow/6_eco"}]
+set patch [expr {$round == 1 ? $::env(ECO_PATCH) : ""}]
 read_corners
-read_db $flow/$start.odb
+read_db $start.odb
 set block [ord::get_db_block]
 foreach corner [list $::env(SIGNOFF_CORNER_SETUP) $::env(SIGNOFF_CORNER_HOLD)] {
-  read_spef -corner $corner $flow/$start.spef
+  read_spef -corner $corner $start.spef
 }
 set ::clock_tree_built 1
+
+# A final database starts without its fill, which finish puts back
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+if {$fill_removed} { puts "eco: $fill_removed fill cells removed" }
 
 # The clock trunks leave the trunk rule (double spacing) here. The detailed router of an ECO
 # session rewrites every net that carries the rule and drops the TAPER flag from its pin
@@ -79,11 +90,11 @@ puts $summary
 foreach pin $slow_clock_pins {
   puts [format "eco: clock pin %s, slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
 }
-if {($setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $far_ports] && ![llength $slow_clock_pins] && !$left) || !$::env(ECO_REPAIR)} {
+if {$patch eq "" && (($setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $far_ports] && ![llength $slow_clock_pins] && !$left) || !$::env(ECO_REPAIR))} {
   puts [expr {$::env(ECO_REPAIR) ? "eco: nothing to repair" : "eco: repair is off (ECO_REPAIR = 0)"}]
   if {$round == 1} {
     write_db $flow/6_eco.odb
-    file copy -force $flow/6_route.spef $flow/6_eco.spef
+    file copy -force $start.spef $flow/6_eco.spef
     report_stage_timing 6_eco
   }
   set handle [open $reports/6_eco_rounds.txt [expr {$round == 1 ? "w" : "a"}]]
@@ -124,6 +135,11 @@ define_process_corner -ext_model_index 0 X
 set pins_before [net_pins]
 set placed_before [placements]
 global_route -start_incremental
+
+# Functional change, as a script of edits on the start database
+if {$patch ne ""} {
+  source $patch
+}
 
 # A buffer at each far port's pin, on the port's side of the old net
 set core [$block getCoreArea]

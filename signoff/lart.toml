@@ -1,5 +1,5 @@
 include = "signoff/lart.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 # A flat 52,000-cell block with nine macros: the tools' time-outs are doubled
 patience = 2
 
@@ -32,7 +32,7 @@ output_ns = [0.0, 0.55]
 # Kit macro with the project's behavioural model (parity fault hook for the bench)
 [[macro]]
 name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.sv"]
+model = ["build/eco/sim/fakeram7_128x64.sv"]
 
 [files]
 synth = "$flow/1_synth.v"
