@@ -120,11 +120,14 @@ Bench runs are named by their plusargs in design.json. The Murphi models are des
      - bench ``test=reset_core`` (writes from the fifth edge on); unit bench ``lart_control_tb`` shows the
        assertion firing on edges 1, 3 and 4
    * - R5
-     - high
-     - The EAX word had no parity. One flipped bit in a private entry's stored EAX can make it equal the
-       current CR8 EAX, and the entry then hits for a program that was never authorized.
+     - medium
+     - The EAX word had no parity, so an upset in it was never counted. The feared case, a flipped bit
+       that makes a private entry's stored EAX equal the current CR8 EAX, cannot arise from one upset:
+       a load of CR8 purges both levels, so a valid private entry's EAX already equals its thread's EAX,
+       and an upset only turns its hits into misses.
      - Bit 62 of each way's tag word holds the parity of its EAX slot, written by the fill. A mismatch in W
        is a parity error of that way (no hit, valid bit cleared, counted, sticky bit set). A fill writes the
        other ways' slots back as read, so their upsets stay visible.
-     - bench ``test=parity`` (upsets in each way's EAX slot, the upset equal to the current EAX on a
-       private entry, an upset in another way's slot across a fill of the same set)
+     - bench ``test=parity`` (an upset in each way's slot; a private entry whose slot equals the current
+       EAX but disagrees with its parity bit, which hits on release 1.0; an upset in another way's slot
+       across a fill of the same set)

@@ -234,9 +234,10 @@ authorized under equals the request's EAX. Neither level ever holds two valid en
 parity error in a main-ALB entry makes that way miss, invalidates it, and counts in ``PARITY_ERRORS``. When
 one lookup finds errors in several ways, each way counts and ``PARITY_WHERE`` gives the lowest of them.
 Parity covers each way's tag, its result and, from release 1.1, the EAX under which it was authorized.
-An upset of one bit in a stored EAX therefore never lets a private entry hit under another EAX. A fill
-rewrites the EAX of the other three ways of its set as it read them, so an upset in one of those is still
-found at its way's next lookup.
+Because a load of CR8 purges both levels, a valid private entry's EAX equals its thread's current EAX,
+so an upset EAX would only turn hits into misses; with parity it is also counted and its way
+invalidated. A fill rewrites the EAX of the other three ways of its set as it read them, so an upset in
+one of those is still found at the next lookup of that set.
 
 The main ALB has 128 sets of four ways. The set of a key is ALEN bits 25 to 31 (``alen[6:0]``) with its top
 two bits inverted by the thread and P, that is ``alen[6:0] ^ {thread, P, 5'b0}``. A fill rewrites a valid

@@ -604,5 +604,6 @@ Risks
   grow once a characterized view replaces it.
 - A clock gate sits early in the clock tree, and the logic that computes its enable has less than a
   full cycle.
-- Until release 1.1 the EAX macro had no parity, so an upset EAX field could make a private entry hit
-  under another EAX. Release 1.1 keeps each slot's parity in its way's tag word.
+- Until release 1.1 the EAX macro had no parity, so an upset EAX field went uncounted. It could only
+  turn a private entry's hits into misses, since a load of CR8 purges both levels. Release 1.1 keeps
+  each slot's parity in its way's tag word.
