@@ -51,6 +51,26 @@ The timing models are written from the SDC without its driving cell, because the
 count the driver into every arc. The chip's own constraints set the drivers. ASAP7 has one set of
 extraction rules, so the SS and FF parasitics hold the same extraction.
 
+The reset inputs each have one arc in the timing models, a setup check of the rising edge of
+``rst_n`` against ``clk`` and of ``presetn`` against ``pclk``. It is the recovery check of the two
+flops of the input's reset synchronizer, moved out to the block's pins. The clock insertion delay is
+taken off at the pin, so the values are negative and a release may reach the pin that long after the
+clock edge. The falling edge has no arc because assertion is asynchronous, and there is no hold arc
+because the functional SDC removes the hold check from both inputs. The chip's STA times the arc when
+the chip's constraints give the reset an arrival on that clock, for example when a register on ``clk``
+releases ``rst_n``. Since the release is synchronized inside the block, a release that misses the arc
+only makes the block leave reset one edge later. The figures are those of the release run's views.
+
+===========  ========  ====================  ====================
+input        clock     setup at SS (ps)      setup at FF (ps)
+===========  ========  ====================  ====================
+``rst_n``    ``clk``   -313.2                -189.6
+``presetn``  ``pclk``  -89.4                 -57.6
+===========  ========  ====================  ====================
+
+The views check requires both arcs in every Liberty view, each within one period of its clock, and
+compares their slack through the model with the flat block as for every other input.
+
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the
 project's own checks. It takes hours.
 
@@ -292,8 +312,8 @@ The open sign-off items are listed with their figures in the README. The weaknes
 that the chip team should know about are these:
 
 - The macro Liberty is typical-only and the macro has no layout in the kit, as described under Memories.
-- The EAX macro word has no parity bit, so an upset EAX field is not detected. It can make a private entry
-  miss, or hit under another EAX.
+- Parity covers one upset bit in each macro word. From release 1.1 that includes the EAX slots, whose
+  parity bits sit in bit 62 of each tag word. An even number of upsets in one word goes unseen.
 - Two mutants of the slow-result reservation in ``lart_alb`` survive the top-level bench. The main-ALB
   unit bench catches both. The proofs kept with the block show that the one that miscounts the reserved
   lookups loses no slow result. For the one that lets a walk end without room in the slow queue, it is not

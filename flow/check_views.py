@@ -20,6 +20,7 @@ CHECK_TOLERANCE_PS = 0.5
 OUTPUT_TOLERANCE_PS = 5.0
 SESSION_TIMEOUT_S = 1800
 EDGES = ("south", "north", "west", "east")
+RESET_CLOCKS = {"rst_n": "clk", "presetn": "pclk"}
 
 
 class CheckError(Exception):
@@ -521,6 +522,48 @@ def check_early_copy(report, late_path, early_path):
                 f"clock-to-output tables moved down" + (f"; {'; '.join(problems[:6])}" if problems else ""))
 
 
+def clock_periods(sdc):
+    if not os.path.isfile(sdc):
+        raise CheckError(f"{sdc} is missing")
+    periods = {}
+    for name, period in re.findall(r"(?m)^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", open(sdc).read()):
+        try:
+            periods[name] = float(period)
+        except ValueError:
+            raise CheckError(f"{sdc}: unreadable period {period} of clock {name}")
+    return periods
+
+
+def check_reset_arcs(report, path, periods):
+    """Each reset input has a setup arc on its rising edge against its own clock, within
+    one period of that clock."""
+    text = open(path).read()
+    if not re.search(r'(?m)^\s*time_unit\s*:\s*"1ps";', text):
+        raise CheckError(f"{path}: time unit is not 1ps")
+    name = os.path.basename(path)
+    for port, clock in RESET_CLOCKS.items():
+        if clock not in periods:
+            raise CheckError(f"the SDC creates no clock {clock}")
+        period = periods[clock]
+        offset, groups = pin_timing(text, port)
+        if offset is None:
+            report.item(False, f"{name}: {port} is not a pin of the model")
+            continue
+        arcs = [group.group(0) for group in groups if f'related_pin : "{clock}";' in group.group(0)
+                and "timing_type : setup_rising;" in group.group(0)]
+        if len(arcs) != 1:
+            report.item(False, f"{name}: {port} has {len(arcs) or 'no'} setup arc{'s' if arcs else ''} against {clock}")
+            continue
+        rise = re.search(r'rise_constraint\(scalar\) \{\s*values\("([^"]*)"\);', arcs[0])
+        if not rise:
+            report.item(False, f"{name}: {port} setup arc against {clock} has no scalar rise constraint")
+            continue
+        value = float(rise.group(1))
+        inside = -period < value < period
+        report.item(inside, f"{name}: {port} setup arc against {clock} on its rising edge, {value:.2f} ps, "
+                    f"{'within' if inside else 'outside'} one {period:g} ps period")
+
+
 def write_wrapper(macro, path, top):
     """A wrapper whose ports pass straight to one instance of the block."""
     buses = {}
@@ -573,11 +616,12 @@ def read_case(path):
             case["part"] = values[0]
         elif keyword == "corner" and len(values) == 1:
             case["corner"] = values[0]
-        elif keyword == "library" and values in (["late"], ["early"]):
+        elif keyword == "library" and values in (["late"], ["early"], ["both"]):
             case["library"] = values[0]
         elif keyword == "expect" and values:
             case["expect"] = " ".join(values)
-        elif keyword in ("swap", "swap-rows", "layer", "drop-pin", "drop-obstruction", "shift", "kit", "replace"):
+        elif keyword in ("swap", "swap-rows", "layer", "drop-pin", "drop-obstruction", "shift", "drop-arc", "kit",
+                         "replace"):
             case["edits"].append((keyword, values))
         else:
             raise CheckError(f"{path} line {number} is unreadable: {line.strip()}")
@@ -629,21 +673,33 @@ def edit_pin_list(lines, keyword, values):
     return lines
 
 
-def edit_liberty(text, keyword, values):
-    """shift PORT TIMING_TYPE PS: add PS to every value of that timing group of the pin."""
-    if keyword != "shift" or len(values) != 3:
-        raise CheckError(f"negative case: {keyword} {' '.join(values)} does not apply to a Liberty")
-    port, timing_type, delta = values[0], values[1], float(values[2])
+def pin_timing(text, port):
+    """Where the body of a pin of the model begins, and its timing groups from there."""
     pin = re.search(r'(?m)^    pin\("' + re.escape(port) + r'"\) \{\n', text)
     if not pin:
-        raise CheckError(f"negative case: pin {port} is not in the Liberty")
+        return None, []
     end = text.index("\n    }\n", pin.end())
     body = text[pin.end():end + 1]
-    groups = list(re.finditer(r"(?s)      timing\(\) \{\n.*?\n      \}\n", body))
+    return pin.end(), list(re.finditer(r"(?s)      timing\(\) \{\n.*?\n      \}\n", body))
+
+
+def edit_liberty(text, keyword, values):
+    """shift PORT TIMING_TYPE PS: add PS to every value of that timing group of the pin.
+    drop-arc PORT TIMING_TYPE: leave that timing group out."""
+    if not (keyword == "shift" and len(values) == 3 or keyword == "drop-arc" and len(values) == 2):
+        raise CheckError(f"negative case: {keyword} {' '.join(values)} does not apply to a Liberty")
+    port, timing_type = values[0], values[1]
+    offset, groups = pin_timing(text, port)
+    if offset is None:
+        raise CheckError(f"negative case: pin {port} is not in the Liberty")
     chosen = [group for group in groups if f"timing_type : {timing_type};" in group.group(0)]
     if len(chosen) != 1:
         raise CheckError(f"negative case: pin {port} has {len(chosen)} {timing_type} groups")
     group = chosen[0].group(0)
+    start = offset + chosen[0].start()
+    if keyword == "drop-arc":
+        return text[:start] + text[start + len(group):]
+    delta = float(values[2])
 
     def shifted(found):
         if found.group(2) not in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
@@ -654,7 +710,6 @@ def edit_liberty(text, keyword, values):
     new = re.sub(r'(?s)((\w+)\(\w+\) \{.*?values\(")([^"]*)("\))', shifted, group)
     if new == group:
         raise CheckError(f"negative case: nothing to shift in {port} {timing_type}")
-    start = pin.end() + chosen[0].start()
     return text[:start] + new + text[start + len(group):]
 
 
@@ -709,11 +764,13 @@ def run_case(trial, case, folder, args, blocks):
         libraries = {"late": os.path.join(views, f"{design}_{corner}.lib"),
                      "early": os.path.join(views, f"{design}_{corner}_early.lib")}
         edited = "early" if case["part"] == "copy" else case["library"]
-        text = open(libraries[edited]).read()
-        for keyword, values in case["edits"]:
-            text = edit_liberty(text, keyword, values)
-        libraries[edited] = os.path.join(folder, os.path.basename(libraries[edited]))
-        open(libraries[edited], "w").write(text)
+        for side in ("late", "early") if edited == "both" else (edited,):
+            text = open(libraries[side]).read()
+            for keyword, values in case["edits"]:
+                text = edit_liberty(text, keyword, values)
+            libraries[side] = os.path.join(folder, os.path.basename(libraries[side]))
+            open(libraries[side], "w").write(text)
+            check_reset_arcs(trial, libraries[side], args.periods)
         if case["part"] == "copy":
             check_early_copy(trial, libraries["late"], libraries["early"])
             return
@@ -757,6 +814,7 @@ def main():
     report = Report("views", sys.stdout)
     reports = [report]
     blocks = {}
+    args.periods = {}
 
     try:
         # Every view, with its first line saying where it came from
@@ -784,6 +842,7 @@ def main():
         check_pin_order(report, os.path.join(views, f"{design}_pins.csv"), macro)
 
         # Timing of each corner
+        args.periods = clock_periods(args.sdc)
         wrapper = os.path.join(args.work, f"{design}_wrapper.v")
         write_wrapper(macro, wrapper, f"{design}_wrapper")
         for corner in args.corners:
@@ -797,6 +856,8 @@ def main():
             liberty = os.path.join(views, f"{design}_{corner}.lib")
             early = os.path.join(views, f"{design}_{corner}_early.lib")
             check_early_copy(report, liberty, early)
+            for library in (liberty, early):
+                check_reset_arcs(report, library, args.periods)
             model, seconds = model_side(args, args.work, corner, f"model_{corner}", lef, liberty, early, wrapper)
             report.note(f"{corner}: {liberty} and {early} around the wrapper took {seconds:.0f} s")
             compare_timing(report, corner, blocks[corner], model)
