@@ -118,14 +118,32 @@ drt: grt
 
 route: drt
 
-# Scripted ECO on the routed database; no change when nothing is left to repair
-eco: drt
-	@$(STAGE) eco --inputs flow/eco.tcl flow/clock_report.tcl flow/timing.tcl $(LOADER) flow/lart_func.sdc \
-	  $(ROUTE_DB) $(ROUTE_SPEF) $(RCX_RULES) \
+# Release 1.1's functional patch: the cones of the new synthesis that differ from release
+# 1.0's final netlist, as edits on its database, with the scan chain list that they change
+PATCH_SCRIPT := $(FLOW_DIR)/6_patch.tcl
+ECO_CHAINS := $(REPORTS_DIR)/6_patch_scan_chains.txt
+# Exceptions of sign-off's frozen check, committed as signoff/lart_frozen.toml
+ECO_FROZEN := $(REPORTS_DIR)/6_patch_frozen.toml
+BASE_TARGET ?= base
+patch: $(BASE_TARGET) synth
+	@$(STAGE) patch --inputs flow/eco_patch.py $(SYNTH_NETLIST) $(BASE_FLOW)/6_final.v \
+	  $(BASE_FLOW)/reports/5_cts_scan_chains.txt $(PLATFORM_DIR)/manifest.txt \
+	  --settings "$(call settings,VT_LIST SCAN_FLOP) BASE_FLOW=$(BASE_FLOW) ECO_QUIET=$(subst $$,S,$(ECO_QUIET))" \
+	  --outputs $(PATCH_SCRIPT) $(ECO_CHAINS) $(ECO_FROZEN) \
+	  -- bash -c 'python3 flow/eco_patch.py --old $(BASE_FLOW)/6_final.v --new $(SYNTH_NETLIST) \
+	     --liberty $(foreach flavour,$(VT_LIST),$(PLATFORM_DIR)/lib/*_$(flavour)_SS_*.lib) $(PLATFORM_DIR)/lib/fakeram7_128x64.lib \
+	     --chains $(BASE_FLOW)/reports/5_cts_scan_chains.txt --chains-out $(ECO_CHAINS) --scan-flop $(SCAN_FLOP) \
+	     --inserted-ports "scan_out*" --tcl $(PATCH_SCRIPT) --report $(REPORTS_DIR)/6_patch.txt \
+	     --frozen-out $(ECO_FROZEN) --frozen-patterns "FILLER_*" "clock_pin_buffer_*"'
+
+# The patch and repair on release 1.0's final database, in rounds
+eco: patch
+	@$(STAGE) eco --inputs flow/eco.tcl flow/eco_edit.tcl flow/clock_report.tcl flow/timing.tcl $(LOADER) flow/lart_func.sdc \
+	  $(BASE_FLOW)/6_final.odb $(BASE_FLOW)/6_final.spef $(PATCH_SCRIPT) $(RCX_RULES) \
 	  --settings "$(call settings,$(ROUTE_VARS) DRT_END_ITER ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS ECO_PORT_REACH ECO_ROUNDS ECO_CLOCK_PIN_SLEW ECO_CLOCK_BUFFER)" --outputs $(ECO_DB) $(ECO_SPEF) \
 	  -- bash -c 'rm -f $(FLOW_DIR)/6_eco_round.txt; \
 	     for round in $$(seq $(ECO_ROUNDS)); do \
-	       env RCX_RULES=$(RCX_RULES) ECO_ROUND=$$round ECO_START=$(FLOW_DIR)/6_route ECO_PATCH= $(OPENROAD) flow/eco.tcl || exit 1; \
+	       env RCX_RULES=$(RCX_RULES) ECO_ROUND=$$round ECO_START=$(BASE_FLOW)/6_final ECO_PATCH=$(PATCH_SCRIPT) $(OPENROAD) flow/eco.tcl || exit 1; \
 	       grep -q "^clean" $(FLOW_DIR)/6_eco_round.txt && break; \
 	     done; cat $(FLOW_DIR)/6_eco_round.txt'
 
@@ -163,7 +181,7 @@ signoff: finish
 	signoff run signoff/lart.toml -j $(THREADS) -D flow=$(FLOW_DIR) $(SIGNOFF_RECORD) --out build/signoff/lart || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(FINAL_DB) || status=1; \
 	$(PYTHON_EXE) flow/check_gds_layers.py $(FINAL_GDS) || status=1; \
-	bash tests/scan/run.sh $(FINAL_DB) $(CTS_CHAINS) || status=1; \
+	bash tests/scan/run.sh $(FINAL_DB) $(ECO_CHAINS) || status=1; \
 	RTL_DIR=$(ECO_SOURCE)/rtl bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 

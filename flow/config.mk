@@ -94,6 +94,10 @@ export ECO_ROUNDS := 3
 # limit is 60 ps at TT, where these pins read about 10% faster than at SS
 export ECO_CLOCK_PIN_SLEW := 50
 export ECO_CLOCK_BUFFER := BUFx4f_ASAP7_75t_L
+# The new tag-word parity registers of release 1.1 at the state where the change is idle (the
+# parity of their way's EAX slot), so that the patch replaces only the nets that the change
+# reaches first. Tag-word bits count from way 3's bit 0, and EAX bits from way 0's.
+export ECO_QUIET := $(foreach way,1 2 3 4,u_alb.w_tag_word[$(word $(way),254 190 126 62)]$$_DFF_P_=u_alb.w_eax_word[$(word $(way),0 16 32 48):$(word $(way),15 31 47 63)]$$_DFF_P_)
 export SIGNOFF_CORNER_SETUP := SS
 export SIGNOFF_CORNER_HOLD := FF
 PLACE_VARS := SCAN_FLOP PORT_BUFFER PLACE_DENSITY CELL_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIGNOFF_CORNER_SETUP \

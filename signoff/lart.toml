@@ -1,11 +1,13 @@
-include = "signoff/lart.limits.toml"
+include = ["signoff/lart.limits.toml", "signoff/lart_frozen.toml"]
 design = "eco/design.json"
 # A flat 52,000-cell block with nine macros: the tools' time-outs are doubled
 patience = 2
 
-# Flow folder, as make's FLOW_DIR (signoff run ... -D flow=build/NAME for another)
+# Flow folder, as make's FLOW_DIR (signoff run ... -D flow=build/NAME for another), and the
+# flow folder of release 1.0, which make base rebuilds from its own commit
 [vars]
 flow = "build/flow"
+base = "build/base-1.0/build/flow"
 
 [[mode]]
 name = "func"
@@ -38,6 +40,18 @@ model = ["build/eco/sim/fakeram7_128x64.sv"]
 synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
+
+# Release 1.1 is a functional ECO on release 1.0's final database. The cells that the patch
+# removes and the registers that it adds are listed in signoff/lart_frozen.toml, which make
+# patch writes; fill gives way where new cells sit and is put back by the finish stage.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the EAX parity of release 1.1 adds four tag-word registers and their XOR trees and rewires four parity nets; the old gates that drove only those nets are swept, and fill and the ECO's clock-pin buffers change with the placement around them"
+
+[[rebuilt]]
+committed = "signoff/lart_frozen.toml"
+built = "$flow/reports/6_patch_frozen.toml"
 
 [[inserted]]
 hold = {scan_en = 0, scan_mode = 0}

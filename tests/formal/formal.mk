@@ -1,5 +1,8 @@
 # Proofs (SymbiYosys), run from the repository root: make -f tests/formal/formal.mk proofs
 
+# Release 1.1's main ALB, from make eco-source
+ALB_RTL ?= build/eco/rtl/lart_alb.sv
+
 FORMAL_CHECK := sh tests/formal/check_proof.sh
 FORMAL_CASES := build/formal/cases
 RESERVATION := tests/formal/alb_reservation.sby
@@ -34,9 +37,9 @@ proofs-req: $(REQ_CASES:%=$(FORMAL_CASES)/%/lart_req.sv)
 	$(FORMAL_CHECK) fail:req_lanes.miss_room $(REQ_LANES) ready_room_short
 
 # Broken variants, each a patch of one RTL file
-$(FORMAL_CASES)/%/lart_alb.sv: tests/cases/formal/%.patch rtl/lart_alb.sv
+$(FORMAL_CASES)/%/lart_alb.sv: tests/cases/formal/%.patch $(ALB_RTL)
 	mkdir -p $(@D)
-	patch --fuzz=0 --quiet --reject-file=- -o - rtl/lart_alb.sv $< > $@.new
+	patch --fuzz=0 --quiet --reject-file=- -o - $(ALB_RTL) $< > $@.new
 	mv $@.new $@
 
 $(FORMAL_CASES)/%/lart_result.sv: tests/cases/formal/%.patch rtl/lart_result.sv

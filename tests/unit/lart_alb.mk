@@ -2,9 +2,12 @@
 # Run from the repository root: make -f tests/unit/lart_alb.mk
 # The bench models and monitors use blocking code at clock edges, hence BLKSEQ and PROCASSINIT are off.
 
+# Release 1.1's main ALB, from make eco-source
+ALB_RTL ?= build/eco/rtl/lart_alb.sv
+
 UNIT_BUILD ?= build/unit
 LART_ALB_SOURCES := rtl/lart_pkg.sv tb/lart_sram_fault_pkg.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_L.sv \
-                    rtl/lart_clock_gate.sv rtl/lart_sram.sv rtl/lart_walk.sv rtl/lart_alb.sv \
+                    rtl/lart_clock_gate.sv rtl/lart_sram.sv rtl/lart_walk.sv $(ALB_RTL) \
                     tests/unit/lart_alb_tb.sv
 
 .PHONY: unit-lart_alb

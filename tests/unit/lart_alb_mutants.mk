@@ -1,5 +1,8 @@
 # Main-ALB unit bench against the lart_alb mutants of tests/cases/formal: make -f tests/unit/lart_alb_mutants.mk
 
+# Release 1.1's main ALB, from make eco-source
+ALB_RTL ?= build/eco/rtl/lart_alb.sv
+
 UNIT_BUILD ?= build/unit
 ALB_MUTANT_DIR := $(UNIT_BUILD)/lart_alb_mutants
 ALB_MUTANT_COMMON := rtl/lart_pkg.sv tb/lart_sram_fault_pkg.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_L.sv \
@@ -19,16 +22,16 @@ endef
 .PHONY: unit-lart_alb-mutants
 unit-lart_alb-mutants: $(ALB_MUTANT_DIR)/rtl.pass $(ALB_MUTANTS:%=$(ALB_MUTANT_DIR)/%.caught)
 
-$(ALB_MUTANT_DIR)/rtl.pass: $(ALB_MUTANT_COMMON) rtl/lart_alb.sv tests/unit/lart_alb_tb.sv
+$(ALB_MUTANT_DIR)/rtl.pass: $(ALB_MUTANT_COMMON) $(ALB_RTL) tests/unit/lart_alb_tb.sv
 	rm -f $@
-	$(call alb_mutant_build,rtl,rtl/lart_alb.sv)
+	$(call alb_mutant_build,rtl,$(ALB_RTL))
 	grep -q "lart_alb_tb PASSED" $(ALB_MUTANT_DIR)/rtl/run.log || (tail -n 20 $(ALB_MUTANT_DIR)/rtl/run.log; false)
 	echo "rtl: $$(grep 'lart_alb_tb PASSED' $(ALB_MUTANT_DIR)/rtl/run.log)"
 	touch $@
 
-$(ALB_MUTANT_DIR)/%/lart_alb.sv: tests/cases/formal/%.patch rtl/lart_alb.sv
+$(ALB_MUTANT_DIR)/%/lart_alb.sv: tests/cases/formal/%.patch $(ALB_RTL)
 	mkdir -p $(@D)
-	patch --fuzz=0 --quiet --reject-file=- -o - rtl/lart_alb.sv $< > $@.new
+	patch --fuzz=0 --quiet --reject-file=- -o - $(ALB_RTL) $< > $@.new
 	mv $@.new $@
 
 # The run must end in the bench's FAILED line after a slow-queue overflow; a pass or a crash is an error
