@@ -22,7 +22,7 @@ ECO_DB := $(FLOW_DIR)/6_eco.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: check-stream-cases all eco-source base patch platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: check-stream-cases check-eco-patch-cases all eco-source base patch eco-cells platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
 
 all: place
 
@@ -157,6 +157,15 @@ finish: eco
 
 gds: finish
 
+# Cells of the final database against release 1.0's, with a picture that marks the changed ones
+eco-cells: finish
+	@$(STAGE) eco_cells --inputs flow/eco_cells.py flow/report_picture.py $(FINAL_DB) $(BASE_FLOW)/6_final.odb \
+	  --settings "BASE_FLOW=$(BASE_FLOW)" --outputs $(REPORTS_DIR)/eco_cells.txt $(REPORTS_DIR)/eco_cells.png \
+	  -- bash -c 'openroad -no_init -exit -python flow/eco_cells.py $(FINAL_DB) $(BASE_FLOW)/6_final.odb \
+	       --cells $(FLOW_DIR)/eco_cells.tsv --report $(REPORTS_DIR)/eco_cells.txt && \
+	     $(PYTHON_EXE) flow/report_picture.py eco $(FLOW_DIR)/eco_cells.tsv $(REPORTS_DIR)/eco_cells.png \
+	       --title "lart release 1.1 against release 1.0: flow/eco_cells.py on $(FINAL_DB)"'
+
 # The DEF path split that the GDS stream relies on, on a case with its expected result
 check-stream-cases:
 	@mkdir -p build/cases
@@ -214,6 +223,7 @@ xcheck: eco-source
 ci:
 	$(MAKE) function
 	$(MAKE) check-stream-cases
+	$(MAKE) check-eco-patch-cases
 	$(MAKE) proofs
 	$(MAKE) unit-lart_alb-mutants
 	$(MAKE) xcheck
@@ -231,3 +241,21 @@ endif
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# The functional patch on small cases: a changed gate gives a one-cell patch, and a changed
+# output port or a lost register stops it
+ECO_CASES := tests/cases/eco_patch
+ECO_CASE_ARGS = --old $(ECO_CASES)/old.v --liberty $(foreach flavour,$(VT_LIST),$(PLATFORM_DIR)/lib/*_$(flavour)_SS_*.lib) \
+  --chains $(ECO_CASES)/chains.txt --scan-flop $(SCAN_FLOP) --tcl build/cases/eco_patch.tcl \
+  --report build/cases/eco_patch.txt --chains-out build/cases/eco_patch_chains.txt --frozen-out build/cases/eco_patch_frozen.toml
+check-eco-patch-cases: platform
+	@mkdir -p build/cases
+	ECO_QUIET= python3 flow/eco_patch.py --new $(ECO_CASES)/new.v $(ECO_CASE_ARGS)
+	diff build/cases/eco_patch.txt $(ECO_CASES)/new.expected
+	@for case in port_changed:"output port y changes function" register_removed:"registers of the routed netlist are not in the new one"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  if ECO_QUIET= python3 flow/eco_patch.py --new $(ECO_CASES)/$$name.v $(ECO_CASE_ARGS) > build/cases/eco_patch_$$name.log 2>&1; then \
+	    echo "FAIL  $$name: the patch was written"; exit 1; \
+	  elif grep -q "$$reason" build/cases/eco_patch_$$name.log; then echo "ok    $$name: stopped with '$$reason'"; \
+	  else echo "FAIL  $$name: stopped for another reason"; cat build/cases/eco_patch_$$name.log; exit 1; fi; \
+	done

@@ -544,6 +544,8 @@ def build_patch(args, old, new, cells, changed, added, by_value, ties, new_signa
             return mapped[net]
         if net in ties:
             return ties[net]
+        if net in ("<const0>", "<const1>"):
+            fail(f"no tie cell for {net} in the routed netlist")
         signature = new_signatures.get(net)
         if net not in blocked and signature is not None and informative(signature, len(seeds)) \
                 and signature[0] in by_value:
@@ -558,7 +560,13 @@ def build_patch(args, old, new, cells, changed, added, by_value, ties, new_signa
             fail(f"net {net} of the new netlist has no driver in either netlist")
         name, pin = source
         cell, pins = new.netlist.instances[name]
-        if name in old.netlist.instances:
+        if cell.startswith(("TIELO", "TIEHI")):
+            tie = "<const0>" if cell.startswith("TIELO") else "<const1>"
+            if tie not in ties:
+                fail(f"no tie cell for {tie} in the routed netlist")
+            return ties[tie]
+        # Registers, clock gates and macros are shared by name; gates only by value
+        if name in old.netlist.instances and new.is_source(cell):
             old_pins = old.netlist.instances[name][1]
             if pin in old_pins:
                 mapped[net] = old.netlist.resolve(old_pins[pin])

@@ -1,6 +1,7 @@
 """Pictures of a layout database with KLayout: cells by unit, and the static drop map of a rail.
 
 usage: report_picture.py units UNITS.tsv OUT.png --title TEXT
+       report_picture.py eco CELLS.tsv OUT.png --title TEXT
        report_picture.py drop VOLTAGES.csv OUTLINE.tsv OUT.png --nominal VOLTS --supply VOLTS --title TEXT
 """
 
@@ -16,7 +17,10 @@ import klayout.lay as klay
 PALETTE = ["#4477aa", "#ee6677", "#228833", "#ccbb44", "#66ccee", "#aa3377", "#999933", "#332288",
            "#44aa99", "#882255"]
 FIXED = {"port buffers": "#ff7f00", "clock tree": "#555555", "scan": "#aa7744", "unassigned": "#cccccc",
-         "taps": "#e4e4e4"}
+         "taps": "#e4e4e4", "unchanged cells": "#cfd6dd", "moved cells": "#1f77b4", "resized cells": "#2ca02c",
+         "ECO cells": "#d62728"}
+# Changed cells are drawn at least this wide and tall (um), so that single cells show
+MARK_UM = 1.6
 # Blue to red, low to high drop
 RAMP = ["#313695", "#4575b4", "#74add1", "#abd9e9", "#e0f3f8", "#fee090", "#fdae61", "#f46d43", "#d73027",
         "#a50026"]
@@ -98,7 +102,7 @@ def draw_frame(picture, outline, title, macro_dither=5):
     return ink
 
 
-def units(args):
+def units(args, eco=False):
     outline = read_outline(args.units)
     cells = collections.defaultdict(list)
     pins = []
@@ -124,9 +128,16 @@ def units(args):
     for name, _, _ in totals:
         colors[name] = FIXED.get(name) or next(spare, "#000000")
     colors["taps"] = FIXED["taps"]
-    for name in ["taps"] + [name for name, _, _ in reversed(totals)]:
+    order = [name for name, _, _ in reversed(totals)]
+    if eco:
+        order = ["unchanged cells"] + [name for name in order if name != "unchanged cells"]
+    for name in ["taps"] + order:
         layer = picture.layer(colors[name])
         for box in cells[name]:
+            if eco and name != "unchanged cells":
+                middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                half_x, half_y = max(box[2] - box[0], MARK_UM) / 2, max(box[3] - box[1], MARK_UM) / 2
+                box = [middle_x - half_x, middle_y - half_y, middle_x + half_x, middle_y + half_y]
             picture.box(layer, *box)
     draw_frame(picture, outline, args.title)
 
@@ -148,7 +159,7 @@ def units(args):
     left = x1 + 8
     top = y1 - 2
     step = 5.0
-    picture.text(left, top, "cells by top-level unit")
+    picture.text(left, top, "cells against the ECO's start" if eco else "cells by top-level unit")
     row = top - step
     for name, count, area in totals:
         picture.box(picture.layer(colors[name]), left, row, left + 3.5, row + 3)
@@ -163,12 +174,16 @@ def units(args):
     picture.box(picture.layer(PIN), left, row, left + 3.5, row + 3)
     picture.text(left + 5, row, f"signal pins  {len(pins)}")
     row -= step
-    picture.text(left, row, "A cell takes the unit of its name, else that of", size=TEXT_UM * 0.8)
-    row -= 3.5
-    picture.text(left, row, "the nets it drives or of its neighbours.", size=TEXT_UM * 0.8)
-    row -= 3.5
+    if eco:
+        picture.text(left, row, f"Changed cells are drawn at least {MARK_UM} um wide.", size=TEXT_UM * 0.8)
+        row -= 3.5
+    else:
+        picture.text(left, row, "A cell takes the unit of its name, else that of", size=TEXT_UM * 0.8)
+        row -= 3.5
+        picture.text(left, row, "the nets it drives or of its neighbours.", size=TEXT_UM * 0.8)
+        row -= 3.5
     picture.text(left, row, "Fill and all routing are hidden.", size=TEXT_UM * 0.8)
-    picture.save(args.out, (x0 - 6, y0 - 8, x1 + 95, y1 + 12))
+    picture.save(args.out, (x0 - 6, y0 - 8, x1 + (110 if eco else 95), y1 + 12))
 
 
 def drop(args):
@@ -248,6 +263,10 @@ def main():
     unit_parser.add_argument("units")
     unit_parser.add_argument("out")
     unit_parser.add_argument("--title", required=True)
+    eco_parser = commands.add_parser("eco")
+    eco_parser.add_argument("units")
+    eco_parser.add_argument("out")
+    eco_parser.add_argument("--title", required=True)
     drop_parser = commands.add_parser("drop")
     drop_parser.add_argument("voltages")
     drop_parser.add_argument("outline")
@@ -257,8 +276,8 @@ def main():
     drop_parser.add_argument("--tile", type=float, default=1.08)
     drop_parser.add_argument("--title", required=True)
     args = parser.parse_args()
-    if args.command == "units":
-        units(args)
+    if args.command in ("units", "eco"):
+        units(args, eco=args.command == "eco")
     else:
         drop(args)
 
