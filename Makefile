@@ -128,13 +128,13 @@ BASE_TARGET ?= base
 patch: $(BASE_TARGET) synth
 	@$(STAGE) patch --inputs flow/eco_patch.py $(SYNTH_NETLIST) $(BASE_FLOW)/6_final.v \
 	  $(BASE_FLOW)/reports/5_cts_scan_chains.txt $(PLATFORM_DIR)/manifest.txt \
-	  --settings "$(call settings,VT_LIST SCAN_FLOP) BASE_FLOW=$(BASE_FLOW) ECO_QUIET=$(subst $$,S,$(ECO_QUIET))" \
+	  --settings "$(call settings,VT_LIST SCAN_FLOP ECO_FROZEN_PATTERNS) BASE_FLOW=$(BASE_FLOW) ECO_QUIET=$(subst $$,S,$(ECO_QUIET))" \
 	  --outputs $(PATCH_SCRIPT) $(ECO_CHAINS) $(ECO_FROZEN) \
 	  -- bash -c 'python3 flow/eco_patch.py --old $(BASE_FLOW)/6_final.v --new $(SYNTH_NETLIST) \
 	     --liberty $(foreach flavour,$(VT_LIST),$(PLATFORM_DIR)/lib/*_$(flavour)_SS_*.lib) $(PLATFORM_DIR)/lib/fakeram7_128x64.lib \
 	     --chains $(BASE_FLOW)/reports/5_cts_scan_chains.txt --chains-out $(ECO_CHAINS) --scan-flop $(SCAN_FLOP) \
 	     --inserted-ports "scan_out*" --tcl $(PATCH_SCRIPT) --report $(REPORTS_DIR)/6_patch.txt \
-	     --frozen-out $(ECO_FROZEN) --frozen-patterns "FILLER_*" "clock_pin_buffer_*"'
+	     --frozen-out $(ECO_FROZEN) $(if $(ECO_FROZEN_PATTERNS),--frozen-patterns $(ECO_FROZEN_PATTERNS))'
 
 # The patch and repair on release 1.0's final database, in rounds
 eco: patch

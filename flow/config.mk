@@ -98,6 +98,10 @@ export ECO_CLOCK_BUFFER := BUFx4f_ASAP7_75t_L
 # parity of their way's EAX slot), so that the patch replaces only the nets that the change
 # reaches first. Tag-word bits count from way 3's bit 0, and EAX bits from way 0's.
 export ECO_QUIET := $(foreach way,1 2 3 4,u_alb.w_tag_word[$(word $(way),254 190 126 62)]$$_DFF_P_=u_alb.w_eax_word[$(word $(way),0 16 32 48):$(word $(way),15 31 47 63)]$$_DFF_P_)
+# Further names for the frozen check's exceptions, beside the cells that the patch removes and
+# the registers that it adds. Sign-off leaves fill out of the check, and a name that matches no
+# change fails it, so the list holds only what the ECO's repair adds to the clock tree.
+ECO_FROZEN_PATTERNS :=
 export SIGNOFF_CORNER_SETUP := SS
 export SIGNOFF_CORNER_HOLD := FF
 PLACE_VARS := SCAN_FLOP PORT_BUFFER PLACE_DENSITY CELL_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIGNOFF_CORNER_SETUP \

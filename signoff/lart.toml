@@ -43,11 +43,11 @@ gds = "$flow/6_final.gds"
 
 # Release 1.1 is a functional ECO on release 1.0's final database. The cells that the patch
 # removes and the registers that it adds are listed in signoff/lart_frozen.toml, which make
-# patch writes; fill gives way where new cells sit and is put back by the finish stage.
+# patch writes.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the EAX parity of release 1.1 adds four tag-word registers and their XOR trees and rewires four parity nets; the old gates that drove only those nets are swept, and fill and the ECO's clock-pin buffers change with the placement around them"
+reason = "the EAX parity of release 1.1 adds four tag-word registers to the clock tree, and the gates that drove only the four rewired parity-error nets and the tag words' unused bit 62 are swept"
 
 [[rebuilt]]
 committed = "signoff/lart_frozen.toml"
