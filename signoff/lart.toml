@@ -49,6 +49,15 @@ start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the EAX parity of release 1.1 adds four tag-word registers to the clock tree, and the gates that drove only the four rewired parity-error nets and the tag words' unused bit 62 are swept"
 
+# The ECO's own targets: no cell of release 1.0 moves or changes size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[rebuilt]]
 committed = "signoff/lart_frozen.toml"
 built = "$flow/reports/6_patch_frozen.toml"
