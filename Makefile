@@ -196,7 +196,7 @@ signoff: finish
 
 # Floorplan and scan targets on the placed database
 CHECK_ODB ?= $(PLACE_DB)
-check-floorplan: $(if $(filter $(GLOBAL_DB),$(CHECK_ODB)),global,place)
+check-floorplan: $(if $(filter $(GLOBAL_DB),$(CHECK_ODB)),global,$(if $(filter $(FINAL_DB),$(CHECK_ODB)),finish,place))
 	openroad -no_init -exit -python flow/check_floorplan.py $(CHECK_ODB) \
 	  --settings flow/config.mk --report $(REPORTS_DIR)/check_floorplan.txt
 

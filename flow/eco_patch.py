@@ -515,11 +515,26 @@ def index_of(name):
     return int(match.group(1)) if match else 0
 
 
+def read_chains(path):
+    lines = open(path).read().splitlines()
+    if "order" not in lines:
+        fail(f"{path} has no order section")
+    order_at = lines.index("order")
+    chains = defaultdict(list)
+    for line in lines[order_at + 1:]:
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"unreadable chain line {line!r}")
+        chains[fields[0]].append(fields[2].replace("\\", ""))
+    return lines, order_at, chains
+
+
 def build_patch(args, old, new, cells, changed, added, by_value, ties, new_signatures, seeds, blocked,
-                substitutions):
+                substitutions, chains):
     patch = Patch(old, args.prefix)
     mapped = {}
     matched = {}
+    lengths = {chain: list(members) for chain, members in chains.items()}
 
     # New registers: the scan flop, beside a register of the routed netlist on the same clock
     for name in added:
@@ -533,8 +548,18 @@ def build_patch(args, old, new, cells, changed, added, by_value, ties, new_signa
                     and new.netlist.resolve(other_pins["CLK"]) == clock]
         if not siblings:
             fail(f"no register of the routed netlist shares the clock of {name}")
+        # The shortest chain that holds a register of this clock takes the new one, so that the
+        # chains stay within one register of each other; in it, the nearest register by name
+        chain_of = {member: chain for chain, members in chains.items() for member in members}
+        siblings = [other for other in siblings if other in chain_of]
+        if not siblings:
+            fail(f"no register on the clock of {name} is on a scan chain")
+        shortest = min(len(lengths[chain_of[other]]) for other in siblings)
+        siblings = [other for other in siblings if len(lengths[chain_of[other]]) == shortest]
         siblings.sort(key=lambda other: (other.split("[")[0] != family, abs(index_of(other) - index_of(name)), other))
         patch.registers.append((name, args.scan_flop, siblings[0]))
+        members = lengths[chain_of[siblings[0]]]
+        members.insert(members.index(siblings[0]) + 1, name)
         output = patch.net()
         mapped[new.netlist.resolve(pins["QN"])] = output
         patch.connect(name, "QN", output)
@@ -737,12 +762,14 @@ def main():
               f"{len(substitutions)} rectified")
         changed = []
 
+    lines, order_at, chains = read_chains(args.chains)
+
     # A net matched by value that differs on later seeds is blocked from matching, and an
     # endpoint that still differs joins the changed ones, until the patch holds
     blocked = set()
     for attempt in range(8):
         patch, matched = build_patch(args, old, new, cells, changed, added, by_value, ties,
-                                     new_signatures, seeds, blocked, substitutions)
+                                     new_signatures, seeds, blocked, substitutions, chains)
         patched, removed = patch.apply()
         check = [100 + 4 * attempt + index for index in range(4)]
         left, wrong = validate(Model(patched, cells), new, check, matched)
@@ -757,18 +784,10 @@ def main():
     reused = set(matched.values())
 
     # Scan chains: each new register follows its sibling in the sibling's chain
-    lines = open(args.chains).read().splitlines()
-    order_at = lines.index("order")
-    chains = defaultdict(list)
-    for line in lines[order_at + 1:]:
-        fields = line.split()
-        if len(fields) != 3:
-            fail(f"unreadable chain line {line!r}")
-        chains[fields[0]].append(fields[2])
     for name, cell, sibling in patch.registers:
         for chain, members in chains.items():
-            if odb_name(sibling)[1:-1] in members:
-                members.insert(members.index(odb_name(sibling)[1:-1]) + 1, odb_name(name)[1:-1])
+            if sibling in members:
+                members.insert(members.index(sibling) + 1, name)
                 break
         else:
             fail(f"register {sibling} is on no scan chain")
@@ -777,13 +796,14 @@ def main():
         fields = line.split()
         if fields:
             members = chains[fields[0]]
-            line = f"{fields[0]:<6}{fields[1]:<8}{len(members):>6}{fields[3]:>11}  {members[0]:<50} {members[-1]}"
+            line = (f"{fields[0]:<6}{fields[1]:<8}{len(members):>6}{fields[3]:>11}  "
+                    f"{odb_name(members[0])[1:-1]:<50} {odb_name(members[-1])[1:-1]}")
         summary.append(line)
     with open(args.chains_out, "w") as handle:
         handle.write(lines[0] + "\n" + "\n".join(summary) + "\norder\n")
         for chain in sorted(chains, key=int):
             for index, member in enumerate(chains[chain]):
-                handle.write(f"{chain} {index} {member}\n")
+                handle.write(f"{chain} {index} {odb_name(member)[1:-1]}\n")
 
     # odb edits
     with open(args.tcl, "w") as handle:
