@@ -174,6 +174,7 @@ check-stream-cases:
 
 # Hand-off views and their check
 include flow/views.mk
+include flow/drc.mk
 
 # Hand-off reports of the final database
 include flow/reports.mk
@@ -224,6 +225,7 @@ ci:
 	$(MAKE) function
 	$(MAKE) check-stream-cases
 	$(MAKE) check-eco-patch-cases
+	$(MAKE) check-drc-cover-cases
 	$(MAKE) proofs
 	$(MAKE) unit-lart_alb-mutants
 	$(MAKE) xcheck
