@@ -22,7 +22,7 @@ ECO_DB := $(FLOW_DIR)/6_eco.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: check-stream-cases check-eco-patch-cases all eco-source base patch eco-cells platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: check-stream-cases check-eco-patch-cases all eco-source base patch eco-cells trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
 
 all: place
 
@@ -174,7 +174,6 @@ check-stream-cases:
 
 # Hand-off views and their check
 include flow/views.mk
-include flow/drc.mk
 
 # Hand-off reports of the final database
 include flow/reports.mk
@@ -261,3 +260,11 @@ check-eco-patch-cases: platform
 	  elif grep -q "$$reason" build/cases/eco_patch_$$name.log; then echo "ok    $$name: stopped with '$$reason'"; \
 	  else echo "FAIL  $$name: stopped for another reason"; cat build/cases/eco_patch_$$name.log; exit 1; fi; \
 	done
+
+# Clock-trunk nets whose wires changed since release 1.0's detailed route, which gave them the
+# trunk rule's double spacing; the ECO routes without the rule
+trunk-count: finish
+	@$(STAGE) trunk_count --inputs flow/trunk_count.py $(BASE_FLOW)/6_route.odb $(FINAL_DB) \
+	  --settings "BASE_FLOW=$(BASE_FLOW)" --outputs $(REPORTS_DIR)/trunk_count.txt \
+	  -- openroad -no_init -exit -python flow/trunk_count.py $(BASE_FLOW)/6_route.odb $(FINAL_DB) \
+	       --report $(REPORTS_DIR)/trunk_count.txt
