@@ -12,8 +12,25 @@ proc eco_connect {instance pin net} {
   $iterm connect $target
 }
 
-# A new scan register takes its sibling's clock net, scan enable and place, and the
-# sibling's successor on the chain now follows the new register
+# The SI pin that a register's output reaches, directly or through the chain's buffers and
+# hold delay cells
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      set found [scan_successor [[[$iterm getInst] findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
+# A new scan register takes its sibling's clock net, scan enable and place, and goes in
+# front of the sibling's successor on the chain, after any buffers between them
 proc eco_register {name sibling_name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -22,15 +39,12 @@ proc eco_register {name sibling_name} {
   foreach pin {CLK SE} {
     [$inst findITerm $pin] connect [[$sibling findITerm $pin] getNet]
   }
-  set chain_net [[$sibling findITerm QN] getNet]
   set output_net [[$inst findITerm QN] getNet]
-  set next {}
-  foreach iterm [$chain_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { lappend next $iterm }
-  }
-  if {[llength $next] != 1} { error "eco_edit: $sibling_name has [llength $next] scan successors" }
-  [lindex $next 0] disconnect
-  [lindex $next 0] connect $output_net
+  set next [scan_successor [[$sibling findITerm QN] getNet]]
+  if {$next eq ""} { error "eco_edit: no scan successor of $sibling_name" }
+  set chain_net [$next getNet]
+  $next disconnect
+  $next connect $output_net
   [$inst findITerm SI] connect $chain_net
   $inst setLocation {*}[$sibling getLocation]
   $inst setPlacementStatus PLACED

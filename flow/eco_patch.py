@@ -550,7 +550,8 @@ def build_patch(args, old, new, cells, changed, added, by_value, ties, new_signa
             fail(f"no register of the routed netlist shares the clock of {name}")
         # The shortest chain that holds a register of this clock takes the new one, so that the
         # chains stay within one register of each other; in it, the nearest register by name
-        chain_of = {member: chain for chain, members in chains.items() for member in members}
+        # that does not end the chain
+        chain_of = {member: chain for chain, members in chains.items() for member in members[:-1]}
         siblings = [other for other in siblings if other in chain_of]
         if not siblings:
             fail(f"no register on the clock of {name} is on a scan chain")
