@@ -174,6 +174,7 @@ check-stream-cases:
 
 # Hand-off views and their check
 include flow/views.mk
+include flow/drc.mk
 
 # Hand-off reports of the final database
 include flow/reports.mk
