@@ -13,9 +13,11 @@ specification. The chip has sixteen copies, one in each core.
 
 The block is a 209.628 x 104.760 um rectangle with the long edge south. The wide buses have their
 pins on the south edge, and the APB, clock, reset and scan pins are on the north edge, all on M5. The
-supply pins are the M7 straps over the whole block. This is release 1.0 of the block: the views and
-every figure below come from the final database of run release, which sign-off passed with the
-release bars applied.
+supply pins are the M7 straps over the whole block. This is release 1.1 of the block, which adds
+parity over each main-ALB entry's EAX to release 1.0 by a functional ECO with every cell of release
+1.0 kept in place. The views come from the final database of run release-1.1. Each figure below
+names its run: release-1.1 for release 1.1, and release for release 1.0 where it was not measured
+again.
 
 Hand-off views
 --------------
@@ -59,13 +61,14 @@ clock edge. The falling edge has no arc because assertion is asynchronous, and t
 because the functional SDC removes the hold check from both inputs. The chip's STA times the arc when
 the chip's constraints give the reset an arrival on that clock, for example when a register on ``clk``
 releases ``rst_n``. Since the release is synchronized inside the block, a release that misses the arc
-only makes the block leave reset one edge later. The figures are those of the release run's views.
+only makes the block leave reset one edge later. The figures are those of the views of run
+release-1.1.
 
 ===========  ========  ====================  ====================
 input        clock     setup at SS (ps)      setup at FF (ps)
 ===========  ========  ====================  ====================
-``rst_n``    ``clk``   -313.2                -189.6
-``presetn``  ``pclk``  -89.4                 -57.6
+``rst_n``    ``clk``   -315.5                -191.1
+``presetn``  ``pclk``  -89.8                 -57.9
 ===========  ========  ====================  ====================
 
 The views check requires both arcs in every Liberty view, each within one period of its clock, and
@@ -91,7 +94,7 @@ test control        ``scan_en`` and ``scan_mode`` are held low in functional use
 ==================  ==========================================================================
 
 The block has a clock tree of its own for each clock, from its pin to the registers. The figures are
-those of the release run's final database with extracted parasitics, from the timing reports of
+those of release 1.0's final database (run release) with extracted parasitics, from the timing reports of
 ``make reports``. Insertion delay is the clock arrival at a register's clock pin after the edge at the
 block's pin, and skew is the spread between the earliest and the latest register.
 
@@ -145,7 +148,7 @@ ports                                             clock     input budget  output
 every timed port in ``shift``                     both      2.5 ns        2.5 ns
 ================================================  ========  ============  =============
 
-For example, at SS in the release run ``clk`` reached the block's registers 375 ps after its pin, on
+For example, at SS in run release ``clk`` reached the block's registers 375 ps after its pin, on
 average. If the chip's tree clocks the load/store unit's request register together with the block's
 registers, which means 375 ps after the block's ``clk`` pin at SS, the request must reach the ``req0_*``
 pins within 500 ps of that register's clock edge.
@@ -163,18 +166,19 @@ Timing margins
 A block's hold reads a few picoseconds worse in the chip's flat timing than alone, so we aim to leave
 about 5 ps of hold slack at FF inside the block, on top of the SDC's 8 ps hold uncertainty. The ECO stage
 repairs hold at FF to a margin of 8 ps and setup at SS to a margin of 5 ps, and stops once both are
-met. The figures below are sign-off's on the release run's final database.
+met. The figures below are sign-off's on each run's final database.
 
 =====================  =====================================  =========================  ============
 check                  aim                                    measured                   run
 =====================  =====================================  =========================  ============
-setup, ``func``, SS    slack at least 0, repaired to +5 ps    +30.7 ps                   release
-hold, ``func``, FF     about +5 ps left, repaired to +8 ps    +6.4 ps                    release
-hold, ``func``, SS     slack at least 0                       +22.8 ps                   release
+setup, ``func``, SS    slack at least 0, repaired to +5 ps    +28.6 ps                   release-1.1
+hold, ``func``, FF     about +5 ps left, repaired to +8 ps    +8.3 ps                    release-1.1
+hold, ``func``, SS     slack at least 0                       +23.2 ps                   release-1.1
 =====================  =====================================  =========================  ============
 
-The block leaves 6.4 ps of hold slack at FF (``u_alb.m_key[13]`` to ``u_alb.w_key[13]``), so a chip
-whose flat timing reads the block's hold up to 6 ps worse than the block alone still meets it.
+The block leaves 8.3 ps of hold slack at FF (``u_req.g_stage_r[0].exception`` to
+``u_req.g_stage_c[0].exception``), so a chip whose flat timing reads the block's hold up to 6 ps
+worse than the block alone still meets it.
 
 Slack on a path through a macro is an estimate, as described under Memories.
 
@@ -225,9 +229,9 @@ Supply pins and grid
 ~~~~~~~~~~~~~~~~~~~~
 
 The supply pins are the block's vertical M7 straps, ``VDD`` and ``VSS``, which the chip's grid must
-connect to on M7. The release run has 18 ``VDD`` and 19 ``VSS`` pin shapes on M7. In each strap layer
+connect to on M7. Both releases have 18 ``VDD`` and 19 ``VSS`` pin shapes on M7. In each strap layer
 ``VDD`` and ``VSS`` alternate at half the pitch. The track shares are from the floorplan check of the
-release run's final database, against a limit of 25% on M6 and on M7.
+final database of run release-1.1, against a limit of 25% on M6 and on M7.
 
 =====  ==========  ======================================  ========  ========  =====================
 layer  direction   use                                     width     pitch     share of tracks
@@ -249,12 +253,12 @@ drop up to the pins adds to the block's own, so the chip's grid has what the blo
 ============================================  ==============================  ============
 figure                                        value                           run
 ============================================  ==============================  ============
-power on the bench's workload, TT             54.6 mW, 47.6 mW of it in the   release
+power on the bench's workload, TT             54.6 mW, 47.6 mW of it in the   release-1.1
                                               macros (estimate)
-static IR drop on ``VDD``                     8.7 mV, 1.25% (estimate)        release
-static IR drop on ``VSS``                     10.1 mV, 1.44% (estimate)       release
-share of the 21 mV used inside the block      41% on ``VDD``, 48% on ``VSS``  release
-left for the chip's drop up to the pins       12.3 mV on ``VDD``, 10.9 mV on  release
+static IR drop on ``VDD``                     8.7 mV, 1.25% (estimate)        release-1.1
+static IR drop on ``VSS``                     10.1 mV, 1.44% (estimate)       release-1.1
+share of the 21 mV used inside the block      41% on ``VDD``, 48% on ``VSS``  release-1.1
+left for the chip's drop up to the pins       12.3 mV on ``VDD``, 10.9 mV on  release-1.1
                                               ``VSS``
 ============================================  ==============================  ============
 
@@ -324,6 +328,7 @@ that the chip team should know about are these:
   They carry the RTL's direct walk result and reread at wake, and leave out two smaller departures.
 - The four-state reset check simulates a Yosys-elaborated copy of the RTL, because Icarus cannot read
   some of its variable indices into packed arrays.
-- The DRC deck ran on 47 of the block's 231 windows, as sign-off draws them.
-- The ECO stage routes without the clock trunks' double-spacing rule. In the release run 79 of the 557
-  trunk nets changed shape in the ECO and follow the layers' own spacing only.
+- Sign-off's DRC deck has checked 192 of the block's 231 windows over 18 seeds; the other 39 were
+  drawn by none of 40 seeds.
+- The ECO stage routes without the clock trunks' double-spacing rule. Three of the 557 trunk nets
+  carry wires from release 1.0's ECO and follow the layers' own spacing only.

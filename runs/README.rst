@@ -120,3 +120,14 @@ excluded.
      - 0
      - 0 router markers; DRC nothing beyond the 16 stock rules
      - 51,593 / 8,833 um2 placed (53.9% of the core less macros and halos)
+   * - `release-1.1 <release-1.1.rst>`_
+     - release 1.0 rebuilt from 46270c9; RTL with eco/eax_parity_rtl.patch; patch, ECO, finish and
+       sign-off at 3328dc1; fresh clone and empty build folder
+     - functional ECO on release 1.0's final database, GDS and sign-off in full (SIGNOFF PASS, frozen
+       passed); release 1.1
+     - +28.6 (sign-off, SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 router markers; DRC nothing beyond the 16 stock rules
+     - 57,055 placed (136 added and 41 removed by the ECO)

@@ -7,7 +7,7 @@ ran at commit a6513d4, whose scripts for them are unchanged since commit 7c7f7bc
 whose inputs to those stages are the same (``make`` found them up to date), the ECO stage of commit
 bd001fe, the finish stage of commit 95fe30d and sign-off followed. The routed database is byte for byte
 that of the closing run (runs/closing.rst), which gives the causes and fixes behind it. Release 1.0 is
-tag ``lart-1.0``, the commit that records this run. It changes no input of the flow, and its
+commit 46270c9, the commit that records this run. It changes no input of the flow, and its
 runs/signoff.csv holds this run's figures.
 
 Verdict
@@ -33,10 +33,10 @@ figures of runs/signoff.csv among them. Lines from its output, shortened::
     PASS  record       21 of 21 items passed
     SIGNOFF PASS lart: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-On the tagged commit (46270c9) itself, in the same clone, ``make signoff SIGNOFF_RECORD=--release``
+On commit 46270c9 itself, in the same clone, ``make signoff SIGNOFF_RECORD=--release``
 found every stage up to date and ended ``SIGNOFF PASS`` with 29 checks passed, and the project's own
 checks passed again. ``make views`` there found every view and its check up to date. CI
-(``.ci/run`` in a fresh clone with an empty HOME) passed on the tagged commit in 16 minutes.
+(``.ci/run`` in a fresh clone with an empty HOME) passed on commit 46270c9 in 16 minutes.
 
 Main figures
 ------------
@@ -152,7 +152,7 @@ Not checked
 
 - The DRC deck ran on 47 of the die's 231 windows, as sign-off draws them. The SRAM macro has no layout
   in the kit and is a black box in DRC and LVS, and the kit has no device-level LVS deck.
-- No stage of the flow ran at the tagged commit, where make found each up to date: the stages before
+- No stage of the flow ran at commit 46270c9, where make found each up to date: the stages before
   the ECO ran at commit a6513d4, and the ECO and finish stages at commit 771b07a, with the same inputs.
 - In the IR report the 359 data inputs toggle 0.1 times a ``clk`` cycle, because the simulation could
   not trace the ports.

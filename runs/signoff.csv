@@ -5,16 +5,16 @@ lart,bench_cycles,5971
 lart,bench_slow_result_wait,9
 lart,bench_ualb_hit_latency,4
 lart,bench_ualb_hits_per_cycle,2
-lart,cell_area_um2,8833.06
+lart,cell_area_um2,8848.51
 lart,core_area_um2,20187.2
 lart,die_area_um2,21960.6
 lart,excepted_endpoints,6362
 lart,exceptions,18
-lart,hold_slack_ns,0.0064
+lart,hold_slack_ns,0.008282
 lart,max_delays_ns,18.75
 lart,period_ns,1.25
-lart,power_mw,54.5516
-lart,setup_slack_ns,0.030667
-lart,synth_cells,51593
-lart,timed_endpoints,43546
-lart,wire_length_um,475861
+lart,power_mw,54.5672
+lart,setup_slack_ns,0.028621
+lart,synth_cells,51572
+lart,timed_endpoints,43570
+lart,wire_length_um,478074
