@@ -49,7 +49,14 @@ holds its figures. Lines from its output, shortened::
 The project's own checks in the same target passed on the same database: the floorplan check (18
 items, the ``clk`` chains of 1,295 and 1,296 registers among them), the GDS layer check, the scan shift
 simulation through all nine chains (3,897 shift cycles, with the chain list that ``make patch`` wrote)
-and the four-state reset check on release 1.1's RTL.
+and the four-state reset check on release 1.1's RTL. ``signoff run signoff/lart.toml --release`` on
+the same database, with signoff/pending empty, ended ``SIGNOFF PASS`` with 31 checks, the record
+against the renewed runs/signoff.csv among them::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS lart: 31 passed; not applicable: antenna, levels, faults
 
 
 The patch

@@ -20,7 +20,7 @@ runs/release-1.1-final.png.
 | release | commit | run record | verdict |
 | --- | --- | --- | --- |
 | 1.0 | 46270c9 (flow inputs of 771b07a, plus the run's records) | runs/release.rst | `SIGNOFF PASS`, 29 checks with the release bars |
-| 1.1 | 3328dc1 (flow inputs), plus the run's records | runs/release-1.1.rst | `SIGNOFF PASS`, 30 checks, frozen among them |
+| 1.1 | 3328dc1 (flow inputs), plus the run's records | runs/release-1.1.rst | `SIGNOFF PASS`, 31 checks with the release bars, frozen among them |
 
 Release 1.0 was signed off on the database that run release built from synthesis. Release 1.1 adds
 parity over each main-ALB entry's EAX (review row R5). It was made as a functional ECO on release 1.0's
@@ -74,7 +74,9 @@ review row R5 and the bench came first; `make signoff` on a fresh clone then reb
 from its commit, patched, repaired and finished it, and ended `SIGNOFF PASS` with all 30 checks that
 had something to judge, frozen among them (runs/release-1.1.rst). The project's own checks in the
 same target passed on that database: the floorplan check (18 items), the GDS layer check, the scan
-shift simulation through all nine chains and the four-state reset check.
+shift simulation through all nine chains and the four-state reset check. `signoff run
+signoff/lart.toml --release` on the same database, with signoff/pending empty, ended `SIGNOFF PASS`
+with 31 checks, the record of runs/signoff.csv among them.
 
 Open: nothing in signoff/pending. Three of the 557 clock-trunk nets have wires that release 1.0's ECO
 routed without the trunk rule, and release 1.1 leaves them so (`make trunk-count`), because the ECO
