@@ -10,6 +10,9 @@ eco/eax_parity_rtl.patch) was then synthesized, patched into release 1.0's final
 and finished. The patch, ECO and finish stages and ``make signoff SIGNOFF_RECORD=--record`` ran at
 commit 3328dc1, after two attempts described below.
 
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed on commit c58200f in 15 minutes and on
+commit 2cf8ffa, which records this run, in 18 minutes.
+
 Attempts
 --------
 
