@@ -10,6 +10,10 @@ eco/eax_parity_rtl.patch) was then synthesized, patched into release 1.0's final
 and finished. The patch, ECO and finish stages and ``make signoff SIGNOFF_RECORD=--record`` ran at
 commit 3328dc1, after two attempts described below.
 
+On commit 9a7f123, which records the run, in the same clone, ``make signoff SIGNOFF_RECORD=--release``
+found every stage of release 1.0 and of release 1.1 up to date and ended ``SIGNOFF PASS`` with 31
+checks, and the project's own checks passed again.
+
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed on commit c58200f in 15 minutes and on
 commit 2cf8ffa, which records this run, in 18 minutes.
 

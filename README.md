@@ -76,7 +76,9 @@ had something to judge, frozen among them (runs/release-1.1.rst). The project's 
 same target passed on that database: the floorplan check (18 items), the GDS layer check, the scan
 shift simulation through all nine chains and the four-state reset check. `signoff run
 signoff/lart.toml --release` on the same database, with signoff/pending empty, ended `SIGNOFF PASS`
-with 31 checks, the record of runs/signoff.csv among them.
+with 31 checks, the record of runs/signoff.csv among them. On commit 9a7f123, in the same clone,
+`make signoff SIGNOFF_RECORD=--release` found every stage up to date and ended `SIGNOFF PASS` again,
+with the project's own checks passing.
 
 Open: nothing in signoff/pending. Three of the 557 clock-trunk nets have wires that release 1.0's ECO
 routed without the trunk rule, and release 1.1 leaves them so (`make trunk-count`), because the ECO
