@@ -1,4 +1,4 @@
-# lart: implementation flow and checks
+# lart_900: implementation flow and checks of the 900 MHz grade, with releases 1.0 and 1.1
 include flow/config.mk
 
 SHELL := /bin/bash
@@ -22,7 +22,7 @@ ECO_DB := $(FLOW_DIR)/6_eco.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: check-stream-cases check-eco-patch-cases all eco-source base patch eco-cells trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
 
 all: place
 
@@ -41,6 +41,32 @@ eco-source:
 	@mkdir -p $(ECO_SOURCE) && rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/ && rm -rf $(ECO_SOURCE).new
 	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
 
+# The grade's sources: release 1.1's with the patches of grade/
+grade-source: eco-source
+	@rm -rf $(GRADE_SOURCE).new && cp -r $(ECO_SOURCE) $(GRADE_SOURCE).new
+	@for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --fuzz=0 --quiet --no-backup-if-mismatch -d $(GRADE_SOURCE).new < $$patch || { echo "grade-source: $$patch does not apply" >&2; exit 1; }; \
+	done
+	@mkdir -p $(GRADE_SOURCE) && rsync -rc --delete $(GRADE_SOURCE).new/ $(GRADE_SOURCE)/ && rm -rf $(GRADE_SOURCE).new
+	@echo "grade-source: $(words $(GRADE_PATCHES)) patches applied in $(GRADE_SOURCE)"
+
+# The grade's constraints, written from the 800 MHz ones, and their check against the committed copies
+GRADE_SDC_ARGS = --period-ps $(CLOCK_PERIOD_PS) --grade "900 MHz grade (lart_900)"
+grade-sdc:
+	python3 flow/grade_sdc.py flow/lart_func.sdc $(SDC_FUNC) --mode func $(GRADE_SDC_ARGS)
+	python3 flow/grade_sdc.py flow/lart_shift.sdc $(SDC_SHIFT) --mode shift $(GRADE_SDC_ARGS)
+
+check-grade-sdc:
+	@mkdir -p build/cases
+	python3 flow/grade_sdc.py flow/lart_func.sdc build/cases/grade_func.sdc --mode func $(GRADE_SDC_ARGS)
+	python3 flow/grade_sdc.py flow/lart_shift.sdc build/cases/grade_shift.sdc --mode shift $(GRADE_SDC_ARGS)
+	diff build/cases/grade_func.sdc $(SDC_FUNC)
+	diff build/cases/grade_shift.sdc $(SDC_SHIFT)
+	@if python3 flow/grade_sdc.py tests/cases/grade_sdc/period_changed.sdc build/cases/grade_bad.sdc --mode func \
+	    $(GRADE_SDC_ARGS) > build/cases/grade_bad.log 2>&1; then echo "FAIL  period_changed: constraints written"; exit 1; \
+	  elif grep -q "1 times, expected 3" build/cases/grade_bad.log; then echo "ok    period_changed: stopped on a bound left at 1250"; \
+	  else echo "FAIL  period_changed: stopped for another reason"; cat build/cases/grade_bad.log; exit 1; fi
+
 # Release 1.0's final database, rebuilt by its own make in an export of its commit. Its
 # stages are stamped by content there, so an unchanged base is not run again.
 base:
@@ -50,8 +76,17 @@ base:
 	fi
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE_DIR) finish
 
+# Release 1.1's final database, by its own make in an export of its commit, on release 1.0's
+# folder
+release-1.1: base
+	@if [ "$$(cat $(RELEASE_DIR)/.commit 2>/dev/null)" != $(RELEASE_COMMIT) ]; then \
+	  rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/build && git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR) && \
+	  ln -s $(abspath $(BASE_DIR)) $(RELEASE_DIR)/build/base-1.0 && echo $(RELEASE_COMMIT) > $(RELEASE_DIR)/.commit; \
+	fi
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) finish
+
 # Synthesis
-synth: platform eco-source
+synth: platform grade-source
 	@$(STAGE) synth --inputs flow/synth.tcl flow/cell_report.py $(RTL_FILES) $(PLATFORM_DIR)/manifest.txt \
 	  --settings "$(call settings,$(SYNTH_VARS))" --outputs $(SYNTH_NETLIST) \
 	  -- bash -c 'yosys -c flow/synth.tcl && python3 flow/cell_report.py $(REPORTS_DIR)/1_synth_stat.json \
@@ -71,13 +106,13 @@ pdn: floorplan
 
 # Placement through global placement, legalized, as CI runs it
 global: pdn
-	@$(STAGE) global --inputs flow/place.tcl $(LOADER) flow/lart_func.sdc $(PDN_DB) \
+	@$(STAGE) global --inputs flow/place.tcl $(LOADER) $(SDC_FUNC) $(PDN_DB) \
 	  --settings "$(call settings,$(PLACE_VARS)) PLACE_UNTIL=global" --outputs $(GLOBAL_DB) \
 	  -- env PLACE_UNTIL=global $(OPENROAD) flow/place.tcl
 
 # Placement: scan flops, global placement, repair, detailed placement
 place: pdn
-	@$(STAGE) place --inputs flow/place.tcl $(LOADER) flow/lart_func.sdc $(PDN_DB) \
+	@$(STAGE) place --inputs flow/place.tcl $(LOADER) $(SDC_FUNC) $(PDN_DB) \
 	  --settings "$(call settings,$(PLACE_VARS))" --outputs $(PLACE_DB) \
 	  -- env PLACE_UNTIL=detail QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl
 
@@ -85,7 +120,7 @@ ci-flow: global
 
 # Scan chains stitched by location, and the scan-enable tree
 scan: place
-	@$(STAGE) scan --inputs flow/scan.tcl flow/scan_chains.tcl $(LOADER) flow/lart_func.sdc $(PLACE_DB) \
+	@$(STAGE) scan --inputs flow/scan.tcl flow/scan_chains.tcl $(LOADER) $(SDC_FUNC) $(PLACE_DB) \
 	  --settings "$(call settings,$(SCAN_VARS))" --outputs $(SCAN_DB) $(SCAN_CHAINS) \
 	  -- $(OPENROAD) flow/scan.tcl
 
@@ -93,7 +128,7 @@ scan: place
 POST_PLACE_VARS := SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD DONT_USE VT_LIST THREADS CELL_PAD_SITES
 cts: scan
 	@$(STAGE) cts --inputs flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/scan_chains.tcl $(LOADER) \
-	  flow/lart_func.sdc $(CTS_INPUT_DB) $(SCAN_CHAINS) \
+	  $(SDC_FUNC) $(CTS_INPUT_DB) $(SCAN_CHAINS) \
 	  --settings "$(call settings,$(POST_PLACE_VARS) SCAN_SYNC_FIRST)" --outputs $(CTS_DB) $(CTS_CHAINS) \
 	  -- env CTS_INPUT=$(CTS_INPUT_DB) $(OPENROAD) flow/cts.tcl
 
@@ -105,7 +140,7 @@ ROUTE_SPEF := $(FLOW_DIR)/6_route.spef
 ECO_SPEF := $(FLOW_DIR)/6_eco.spef
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 ROUTE_VARS := $(POST_PLACE_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/timing.tcl $(LOADER) flow/lart_func.sdc
+ROUTE_INPUTS := flow/route.tcl flow/clock_report.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC)
 grt: cts
 	@$(STAGE) grt --inputs $(ROUTE_INPUTS) $(CTS_DB) \
 	  --settings "$(call settings,$(ROUTE_VARS))" --outputs $(GRT_DB) \
@@ -118,53 +153,26 @@ drt: grt
 
 route: drt
 
-# Release 1.1's functional patch: the cones of the new synthesis that differ from release
-# 1.0's final netlist, as edits on its database, with the scan chain list that they change
-PATCH_SCRIPT := $(FLOW_DIR)/6_patch.tcl
-ECO_CHAINS := $(REPORTS_DIR)/6_patch_scan_chains.txt
-# Exceptions of sign-off's frozen check, committed as signoff/lart_frozen.toml
-ECO_FROZEN := $(REPORTS_DIR)/6_patch_frozen.toml
-BASE_TARGET ?= base
-patch: $(BASE_TARGET) synth
-	@$(STAGE) patch --inputs flow/eco_patch.py $(SYNTH_NETLIST) $(BASE_FLOW)/6_final.v \
-	  $(BASE_FLOW)/reports/5_cts_scan_chains.txt $(PLATFORM_DIR)/manifest.txt \
-	  --settings "$(call settings,VT_LIST SCAN_FLOP ECO_FROZEN_PATTERNS) BASE_FLOW=$(BASE_FLOW) ECO_QUIET=$(subst $$,S,$(ECO_QUIET))" \
-	  --outputs $(PATCH_SCRIPT) $(ECO_CHAINS) $(ECO_FROZEN) \
-	  -- bash -c 'python3 flow/eco_patch.py --old $(BASE_FLOW)/6_final.v --new $(SYNTH_NETLIST) \
-	     --liberty $(foreach flavour,$(VT_LIST),$(PLATFORM_DIR)/lib/*_$(flavour)_SS_*.lib) $(PLATFORM_DIR)/lib/fakeram7_128x64.lib \
-	     --chains $(BASE_FLOW)/reports/5_cts_scan_chains.txt --chains-out $(ECO_CHAINS) --scan-flop $(SCAN_FLOP) \
-	     --inserted-ports "scan_out*" --tcl $(PATCH_SCRIPT) --report $(REPORTS_DIR)/6_patch.txt \
-	     --frozen-out $(ECO_FROZEN) $(if $(ECO_FROZEN_PATTERNS),--frozen-patterns $(ECO_FROZEN_PATTERNS))'
-
-# The patch and repair on release 1.0's final database, in rounds
-eco: patch
-	@$(STAGE) eco --inputs flow/eco.tcl flow/eco_edit.tcl flow/clock_report.tcl flow/timing.tcl $(LOADER) flow/lart_func.sdc \
-	  $(BASE_FLOW)/6_final.odb $(BASE_FLOW)/6_final.spef $(PATCH_SCRIPT) $(RCX_RULES) \
+# Repair rounds on the routed database
+eco: drt
+	@$(STAGE) eco --inputs flow/eco.tcl flow/clock_report.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) \
+	  $(ROUTE_DB) $(ROUTE_SPEF) $(RCX_RULES) \
 	  --settings "$(call settings,$(ROUTE_VARS) DRT_END_ITER ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS ECO_PORT_REACH ECO_ROUNDS ECO_CLOCK_PIN_SLEW ECO_CLOCK_BUFFER)" --outputs $(ECO_DB) $(ECO_SPEF) \
 	  -- bash -c 'rm -f $(FLOW_DIR)/6_eco_round.txt; \
 	     for round in $$(seq $(ECO_ROUNDS)); do \
-	       env RCX_RULES=$(RCX_RULES) ECO_ROUND=$$round ECO_START=$(BASE_FLOW)/6_final ECO_PATCH=$(PATCH_SCRIPT) $(OPENROAD) flow/eco.tcl || exit 1; \
+	       env RCX_RULES=$(RCX_RULES) ECO_ROUND=$$round ECO_START=$(FLOW_DIR)/6_route ECO_PATCH= $(OPENROAD) flow/eco.tcl || exit 1; \
 	       grep -q "^clean" $(FLOW_DIR)/6_eco_round.txt && break; \
 	     done; cat $(FLOW_DIR)/6_eco_round.txt'
 
 # Fill, final database, DEF, netlist and GDS
 finish: eco
-	@$(STAGE) finish --inputs flow/finish.tcl flow/split_def_paths.py flow/clock_report.tcl flow/timing.tcl $(LOADER) flow/lart_func.sdc \
+	@$(STAGE) finish --inputs flow/finish.tcl flow/split_def_paths.py flow/clock_report.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) \
 	  $(ECO_DB) $(RCX_RULES) $(PLATFORM_DIR)/manifest.txt \
 	  --settings "$(call settings,$(POST_PLACE_VARS))" \
 	  --outputs $(FINAL_DB) $(FLOW_DIR)/6_final.def $(FINAL_GDS) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef \
 	  -- env RCX_RULES=$(RCX_RULES) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl
 
 gds: finish
-
-# Cells of the final database against release 1.0's, with a picture that marks the changed ones
-eco-cells: finish
-	@$(STAGE) eco_cells --inputs flow/eco_cells.py flow/report_picture.py $(FINAL_DB) $(BASE_FLOW)/6_final.odb \
-	  --settings "BASE_FLOW=$(BASE_FLOW)" --outputs $(REPORTS_DIR)/eco_cells.txt $(REPORTS_DIR)/eco_cells.png \
-	  -- bash -c 'openroad -no_init -exit -python flow/eco_cells.py $(FINAL_DB) $(BASE_FLOW)/6_final.odb \
-	       --cells $(FLOW_DIR)/eco_cells.tsv --report $(REPORTS_DIR)/eco_cells.txt && \
-	     $(PYTHON_EXE) flow/report_picture.py eco $(FLOW_DIR)/eco_cells.tsv $(REPORTS_DIR)/eco_cells.png \
-	       --title "lart release 1.1 against release 1.0: flow/eco_cells.py on $(FINAL_DB)"'
 
 # The DEF path split that the GDS stream relies on, on a case with its expected result
 check-stream-cases:
@@ -183,16 +191,24 @@ include flow/reports.mk
 include tests/formal/formal.mk
 include tests/unit/lart_alb_mutants.mk
 
-# Sign-off in full and the project's own checks; every one runs, and any failure fails the target.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
+# Sign-off of both grades with the project's own checks, the two chains side by side. Release
+# 1.1 signs off by its own commit's make in its export, and the grade here. Every check runs,
+# and any failure fails the target. SIGNOFF_RECORD=--record renews the grade's row of
+# runs/signoff.csv after a change that moves its figures.
 SIGNOFF_RECORD ?=
-signoff: finish
+signoff:
+	$(MAKE) -j2 signoff-lart signoff-lart_900
+
+signoff-lart: release-1.1
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) signoff
+
+signoff-lart_900: finish
 	@status=0; \
-	signoff run signoff/lart.toml -j $(THREADS) -D flow=$(FLOW_DIR) $(SIGNOFF_RECORD) --out build/signoff/lart || status=1; \
+	signoff run signoff/lart_900.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/lart_900 || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(FINAL_DB) || status=1; \
 	$(PYTHON_EXE) flow/check_gds_layers.py $(FINAL_GDS) || status=1; \
-	bash tests/scan/run.sh $(FINAL_DB) $(ECO_CHAINS) || status=1; \
-	RTL_DIR=$(ECO_SOURCE)/rtl bash tests/xcheck/run.sh || status=1; \
+	bash tests/scan/run.sh $(FINAL_DB) $(CTS_CHAINS) || status=1; \
+	RTL_DIR=$(GRADE_SOURCE)/rtl bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed database
@@ -204,26 +220,27 @@ check-floorplan: $(if $(filter $(GLOBAL_DB),$(CHECK_ODB)),global,$(if $(filter $
 # Constraints and taps before routing
 EARLY_ODB ?= $(PLACE_DB)
 early: $(if $(filter $(GLOBAL_DB),$(EARLY_ODB)),global,place)
-	@test -f signoff/lart.toml || { echo "early: signoff/lart.toml is missing" >&2; exit 1; }
-	signoff run signoff/lart.toml -j $(THREADS) --early $(EARLY_ODB) --out build/signoff-early
+	signoff run signoff/lart_900.toml -j $(THREADS) --early $(EARLY_ODB) --out build/signoff-early
 
-# Lock, design, bench and mutants on the RTL
-# Coverage joined at RTL freeze
+# Lock, design, bench, coverage and mutants on the grade's RTL, and the lock and design of
+# release 1.1's, whose sources are release 1.0's with the patches of eco/
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function: eco-source
-	signoff run signoff/lart.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff-function
+function: grade-source
+	signoff run signoff/lart_900.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff-function
+	signoff run signoff/lart.toml -j $(THREADS) --only lock,design --out build/signoff-function-1.1
 
 # Scan shift simulation through every chain of the stitched database
 scan-sim: scan
 	bash tests/scan/run.sh $(SCAN_DB)
 
 # Four-state reset simulation in Icarus
-xcheck: eco-source
-	RTL_DIR=$(ECO_SOURCE)/rtl bash tests/xcheck/run.sh
+xcheck: grade-source
+	RTL_DIR=$(GRADE_SOURCE)/rtl bash tests/xcheck/run.sh
 
 ci:
 	$(MAKE) function
 	$(MAKE) check-stream-cases
+	$(MAKE) check-grade-sdc
 	$(MAKE) check-eco-patch-cases
 	$(MAKE) check-drc-cover-cases
 	$(MAKE) proofs
@@ -262,10 +279,10 @@ check-eco-patch-cases: platform
 	  else echo "FAIL  $$name: stopped for another reason"; cat build/cases/eco_patch_$$name.log; exit 1; fi; \
 	done
 
-# Clock-trunk nets whose wires changed since release 1.0's detailed route, which gave them the
-# trunk rule's double spacing; the ECO routes without the rule
+# Clock-trunk nets whose wires changed since the detailed route, which gave them the trunk
+# rule's double spacing
 trunk-count: finish
-	@$(STAGE) trunk_count --inputs flow/trunk_count.py $(BASE_FLOW)/6_route.odb $(FINAL_DB) \
-	  --settings "BASE_FLOW=$(BASE_FLOW)" --outputs $(REPORTS_DIR)/trunk_count.txt \
-	  -- openroad -no_init -exit -python flow/trunk_count.py $(BASE_FLOW)/6_route.odb $(FINAL_DB) \
+	@$(STAGE) trunk_count --inputs flow/trunk_count.py $(ROUTE_DB) $(FINAL_DB) \
+	  --outputs $(REPORTS_DIR)/trunk_count.txt \
+	  -- openroad -no_init -exit -python flow/trunk_count.py $(ROUTE_DB) $(FINAL_DB) \
 	       --report $(REPORTS_DIR)/trunk_count.txt

@@ -12,12 +12,10 @@ import sys
 
 import odb
 
-# Targets of the specification
-UTILIZATION_PCT = 52.0
-# Rounding the core to whole rows (0.27 um) and sites (0.054 um) moves the starting
-# utilization by under 0.2 points at this size; half a point leaves room for that and
-# nothing else.
-UTILIZATION_TOLERANCE_PCT = 0.5
+# Targets of the grade: release 1.1's die, and a starting utilization that follows from the
+# netlist up to a ceiling, counted as release 1.1's 52% start was counted
+UTILIZATION_MAX_PCT = 55.0
+DIE_UM = (209.628, 104.760)
 ASPECT = 2.0
 # The height is a whole number of rows and the width chosen for area, so the ratio
 # lands within about 0.5% of 2:1
@@ -131,11 +129,16 @@ def main():
             area += um(master.getWidth()) * um(master.getHeight())
     start_core = start.getCoreArea()
     utilization = 100.0 * area / (um(start_core.dx()) * um(start_core.dy()))
-    setting = 100.0 * float(settings.get("CORE_UTILIZATION", "nan"))
+    setting = round(100.0 * float(settings.get("CORE_UTILIZATION_MAX", "nan")), 6)
     checks.result("starting utilization",
-                  abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT and setting == UTILIZATION_PCT,
-                  f"{utilization:.2f} % measured, {setting:g} % set, target {UTILIZATION_PCT:g} "
-                  f"+/- {UTILIZATION_TOLERANCE_PCT:g} %")
+                  utilization <= UTILIZATION_MAX_PCT and setting == UTILIZATION_MAX_PCT,
+                  f"{utilization:.2f} % of the core in cells and macros, counted as release 1.1's 52 % start, "
+                  f"ceiling {setting:g} % set, at most {UTILIZATION_MAX_PCT:g} %")
+    size = (um(die.dx()), um(die.dy()))
+    setting = (float(settings.get("DIE_WIDTH", "nan")), float(settings.get("DIE_HEIGHT", "nan")))
+    checks.result("die", all(abs(a - b) < 1e-6 for a, b in zip(size, DIE_UM)) and setting == DIE_UM,
+                  f"{size[0]:.3f} x {size[1]:.3f} um, {setting[0]:g} x {setting[1]:g} um set, "
+                  f"release 1.1's {DIE_UM[0]:g} x {DIE_UM[1]:g} um")
 
     # Outline
     for label, box in (("die outline", die), ("core outline", core)):

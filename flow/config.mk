@@ -1,13 +1,14 @@
-# Flow settings for lart, by stage
+# Flow settings for lart_900, the 900 MHz grade of lart, by stage. Releases 1.0 and 1.1 are
+# rebuilt by the flows of their own commits.
 
 export DESIGN := lart
 export PLATFORM_DIR := $(abspath build/platform)
-export FLOW_DIR := $(abspath build/flow)
+export FLOW_DIR := $(abspath build/flow-900)
 export REPORTS_DIR := $(FLOW_DIR)/reports
 export LOGS_DIR := $(FLOW_DIR)/logs
 
-# Threads
-export THREADS := 8
+# Threads. The grade runs beside the releases' rebuilds, which keep their 8, within 15 cores.
+export THREADS := 7
 export YOSYS_MAX_THREADS := $(THREADS)
 
 # Cell flavours: the first gives flops, clock gates, ties and repair buffers
@@ -17,28 +18,43 @@ export SLVT_MAX_PCT := 32
 # by name, DFFHQx4 has no scan twin, and RVT serves only as the neighbours' driver
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
+# Core clock and constraints
+export CLOCK_PERIOD_PS := 1111
+export SDC_FUNC := flow/lart_900_func.sdc
+export SDC_SHIFT := flow/lart_900_shift.sdc
+
 # Release 1.1 sources: release 1.0's RTL, bench and models with the patches of eco/, in a copy
 export ECO_SOURCE := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-# Release 1.0, rebuilt from its own commit as the start of the ECO
+# The grade's sources: release 1.1's with the patches of grade/
+export GRADE_SOURCE := build/grade-900
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+
+# Release 1.0 and release 1.1, each rebuilt by its own commit's make. Release 1.1's export
+# shares release 1.0's folder.
 BASE_COMMIT := 46270c983abb44f21f8d004ef76dd9ffaea4a793
 BASE_DIR := build/base-1.0
 BASE_FLOW := $(abspath $(BASE_DIR))/build/flow
+RELEASE_COMMIT := ba287bed88d08b1b4c2d6a98a36db23defb5566c
+RELEASE_DIR := build/release-1.1
+RELEASE_FLOW := $(abspath $(RELEASE_DIR))/build/flow
 
 # Synthesis
-export RTL_FILES := $(addprefix $(ECO_SOURCE)/,rtl/lart_pkg.sv $(filter-out rtl/lart_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+export RTL_FILES := $(addprefix $(GRADE_SOURCE)/,rtl/lart_pkg.sv $(filter-out rtl/lart_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 export SYNTH_CORNER := SS
-export SYNTH_CLOCK_PS := 1250
+export SYNTH_CLOCK_PS := $(CLOCK_PERIOD_PS)
 export SYNTH_ADDER_MAP := +/choices/kogge-stone.v
 export ABC_DRIVER := BUFx2_ASAP7_75t_L
 export ABC_LOAD_FF := 4
 SYNTH_VARS := RTL_FILES SYNTH_CORNER SYNTH_CLOCK_PS SYNTH_ADDER_MAP \
   ABC_DRIVER ABC_LOAD_FF VT_LIST DONT_USE
 
-# Floorplan
-export CORE_UTILIZATION := 0.52
-export CORE_ASPECT := 0.5
+# Floorplan. The grade keeps release 1.1's die and pins, so that it drops into the same chip
+# floorplan, and its starting utilization follows from its netlist, up to 55%.
+export DIE_WIDTH := 209.628
+export DIE_HEIGHT := 104.760
+export CORE_UTILIZATION_MAX := 0.55
 export CORE_MARGIN := 2.16
 export MACRO_CHANNEL := 10.0
 export MACRO_HALO := 1.0
@@ -48,7 +64,7 @@ export MACRO_ROW_GAP := 1.0
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE := 25
 export PIN_LAYER := M5
-FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_CHANNEL MACRO_HALO MACRO_ROW_GAP TAP_CELL TAP_DISTANCE \
+FLOORPLAN_VARS := DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_CHANNEL MACRO_HALO MACRO_ROW_GAP TAP_CELL TAP_DISTANCE \
   PIN_LAYER VT_LIST
 
 # Power grid
@@ -94,14 +110,6 @@ export ECO_ROUNDS := 3
 # limit is 60 ps at TT, where these pins read about 10% faster than at SS
 export ECO_CLOCK_PIN_SLEW := 50
 export ECO_CLOCK_BUFFER := BUFx4f_ASAP7_75t_L
-# The new tag-word parity registers of release 1.1 at the state where the change is idle (the
-# parity of their way's EAX slot), so that the patch replaces only the nets that the change
-# reaches first. Tag-word bits count from way 3's bit 0, and EAX bits from way 0's.
-export ECO_QUIET := $(foreach way,1 2 3 4,u_alb.w_tag_word[$(word $(way),254 190 126 62)]$$_DFF_P_=u_alb.w_eax_word[$(word $(way),0 16 32 48):$(word $(way),15 31 47 63)]$$_DFF_P_)
-# Further names for the frozen check's exceptions, beside the cells that the patch removes and
-# the registers that it adds. Sign-off leaves fill out of the check, and a name that matches no
-# change fails it, so the list holds only what the ECO's repair adds to the clock tree.
-ECO_FROZEN_PATTERNS :=
 export SIGNOFF_CORNER_SETUP := SS
 export SIGNOFF_CORNER_HOLD := FF
 PLACE_VARS := SCAN_FLOP PORT_BUFFER PLACE_DENSITY CELL_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIGNOFF_CORNER_SETUP \

@@ -15,7 +15,8 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# Core from the synthesized area at the starting utilization
+# Release 1.1's die, with the east and west margins twice the north and south ones. The
+# starting utilization follows from the netlist.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -29,17 +30,21 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_target / $::env(CORE_ASPECT))}]
-set rows [expr {round($core_width * $::env(CORE_ASPECT) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-
-# East and west margins are twice the north and south ones, so the die keeps the core's 2:1
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set margin_y $::env(CORE_MARGIN)
-set margin_x [expr {$margin_y / $::env(CORE_ASPECT)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set margin_x [expr {2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+  error "floorplan: the core of $core_width x $core_height um is not a whole number of rows and sites"
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $::env(CORE_UTILIZATION_MAX)} {
+  error [format "floorplan: the netlist fills %.2f %% of the core, over the %.0f %% ceiling" \
+    [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION_MAX)}]]
+}
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/tracks.tcl
@@ -246,8 +251,8 @@ puts $report [format "die              %8.3f x %8.3f um" $die_width $die_height]
 puts $report [format "core             %8.3f x %8.3f um (%d rows)" $core_width $core_height $rows]
 puts $report [format "cell area        %10.1f um2" $cell_area]
 puts $report [format "macro area       %10.1f um2 (%d macros)" $macro_area [llength $macros]]
-puts $report [format "utilization      %10.2f %% (target %.0f %%)" \
-  [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+puts $report [format "utilization      %10.2f %% (ceiling %.0f %%)" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $::env(CORE_UTILIZATION_MAX)}]]
 puts $report [format "cluster          %8.3f .. %8.3f um, %8.3f x %8.3f um" $cluster_left $cluster_right \
   [expr {$cluster_right - $cluster_left}] [expr {2 * $macro_height + [um $row_gap_dbu]}]]
 foreach {role column y orient} $plan {

@@ -8,7 +8,7 @@ set db [ord::get_db]
 # Functional constraints, ideal clocks. Any warning while reading them (a name that
 # matches nothing, say) stops the run.
 utl::teeStringBegin
-read_sdc flow/lart_func.sdc
+read_sdc $::env(SDC_FUNC)
 set sdc_messages [utl::teeStringEnd]
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   error "place: the SDC did not read cleanly"

@@ -75,10 +75,10 @@ if {$spef ne ""} {
 
 set ::clock_tree_built 1
 utl::teeStringBegin
-namespace eval ::func_sdc { source flow/lart_func.sdc }
+namespace eval ::func_sdc [list source $::env(SDC_FUNC)]
 set messages [utl::teeStringEnd]
 if {[regexp {WARNING|ERROR} $messages]} {
-  error "report_ir: flow/lart_func.sdc did not read cleanly"
+  error "report_ir: $::env(SDC_FUNC) did not read cleanly"
 }
 set_propagated_clock [all_clocks]
 
@@ -190,7 +190,7 @@ if {![regexp -line {^Total\s} $power]} {
 }
 set handle [open $out/ir.txt w]
 puts $handle "lart static IR drop: flow/report_ir.tcl on $source"
-puts $handle "Corner $corner at $supply V, parasitics $parasitics, constraints flow/lart_func.sdc."
+puts $handle "Corner $corner at $supply V, parasitics $parasitics, constraints $::env(SDC_FUNC)."
 puts $handle $activity
 puts $handle "Macros: [llength $macros] at $::env(IR_MACRO_MW) mW each, in place of their Liberty power. Each\
   rail is fed at the block's M7 supply pins as ideal sources, and the grid's resistance is the platform's\

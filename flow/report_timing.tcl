@@ -40,10 +40,10 @@ if {$spef ne ""} {
 # count from the extracted tree
 set ::clock_tree_built 1
 utl::teeStringBegin
-namespace eval ::mode_sdc [list source flow/lart_$mode.sdc]
+namespace eval ::mode_sdc [list source $::env(SDC_[string toupper $mode])]
 set messages [utl::teeStringEnd]
 if {[regexp {WARNING|ERROR} $messages]} {
-  error "report_timing: flow/lart_$mode.sdc did not read cleanly"
+  error "report_timing: $::env(SDC_[string toupper $mode]) did not read cleanly"
 }
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
@@ -96,7 +96,7 @@ proc port_slack {port side} {
 
 set handle [open $report w]
 puts $handle "lart timing, mode $mode at $corner ($check): flow/report_timing.tcl on $source"
-puts $handle "Parasitics $parasitics, constraints flow/lart_$mode.sdc, propagated clocks, times in ps."
+puts $handle "Parasitics $parasitics, constraints $::env(SDC_[string toupper $mode]), propagated clocks, times in ps."
 
 # Summary
 set worst [sta::worst_slack_cmd $side]
@@ -122,7 +122,7 @@ puts $handle $tree
 
 # Port budgets
 puts $handle "\nPort budgets: worst $check slack over each interface's ports, with the port that sets it. The\
-  budgets are the external delays of flow/lart_$mode.sdc, and the timed column counts the ports with a\
+  budgets are the external delays of $::env(SDC_[string toupper $mode]), and the timed column counts the ports with a\
   timed $check path.\n"
 set row "%-12s %-4s %6s %6s %10s  %s"
 puts $handle [format $row interface dir ports timed slack port]

@@ -13,10 +13,10 @@ REPORT_CASES := tests/cases/reports
 # Power corner and macro budget for IR, and the bench run that gives the cells' activity
 IR_CORNER ?= TT
 IR_SUPPLY ?= 0.7
-IR_MACRO_MW ?= 3.0
+IR_MACRO_MW ?= 3.375
 ACTIVITY_TEST ?= workload
 ACTIVITY_SEED ?= 1
-ACTIVITY_PERIOD_NS ?= 1.25
+ACTIVITY_PERIOD_NS ?= 1.111
 
 # The netlist simulation takes about a quarter of an hour and runs only for this SAIF. Another
 # SAIF can be named, and IR_ACTIVITY= gives a report on a stated default activity.
@@ -41,7 +41,7 @@ reports:
 	  --settings "$(call settings,VT_LIST ACTIVITY_TEST ACTIVITY_SEED ACTIVITY_PERIOD_NS)" --outputs $(REPORT_SAIF) \
 	  -- env ACTIVITY_TEST=$(ACTIVITY_TEST) ACTIVITY_SEED=$(ACTIVITY_SEED) ACTIVITY_PERIOD_NS=$(ACTIVITY_PERIOD_NS) \
 	       bash flow/report_activity.sh $(REPORT_NETLIST) $(dir $(REPORT_SAIF)))
-	@$(REPORT_STAGE) report_ir --inputs flow/report_ir.tcl flow/report_picture.py $(LOADER) flow/lart_func.sdc \
+	@$(REPORT_STAGE) report_ir --inputs flow/report_ir.tcl flow/report_picture.py $(LOADER) $(SDC_FUNC) \
 	  $(REPORT_SDC_HELPERS) $(REPORT_DB) $(REPORT_SPEF) $(IR_ACTIVITY) $(PLATFORM_DIR)/manifest.txt \
 	  --settings "$(call settings,$(REPORT_SETTINGS) IR_CORNER IR_SUPPLY IR_MACRO_MW IR_ACTIVITY)" \
 	  --outputs $(REPORTS_OUT)/ir.txt $(REPORTS_OUT)/ir_VDD.png $(REPORTS_OUT)/ir_VSS.png \
@@ -52,7 +52,7 @@ reports:
 	         --title "lart static IR drop on $$rail at $(IR_CORNER): flow/report_ir.tcl on $(REPORT_DB)" || exit 1; done'
 	@for mode in func shift; do for corner in $(SIGNOFF_CORNER_SETUP) $(SIGNOFF_CORNER_HOLD); do \
 	  $(REPORT_STAGE) report_timing_$${mode}_$$corner --inputs flow/report_timing.tcl flow/clock_report.tcl $(LOADER) \
-	    flow/lart_$$mode.sdc $(REPORT_SDC_HELPERS) $(REPORT_DB) $(REPORT_SPEF) $(PLATFORM_DIR)/manifest.txt \
+	    $(SDC_FUNC) $(SDC_SHIFT) $(REPORT_SDC_HELPERS) $(REPORT_DB) $(REPORT_SPEF) $(PLATFORM_DIR)/manifest.txt \
 	    --settings "$(call settings,$(REPORT_SETTINGS) SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD)" \
 	    --outputs $(REPORTS_OUT)/timing_$${mode}_$$corner.txt \
 	    -- $(REPORT_ENV) REPORT_MODE=$$mode REPORT_CORNER=$$corner $(OPENROAD) flow/report_timing.tcl \

@@ -8,7 +8,7 @@ set db [ord::get_db]
 
 # Functional constraints with scan_en free, as in placement
 utl::teeStringBegin
-read_sdc flow/lart_func.sdc
+read_sdc $::env(SDC_FUNC)
 set sdc_messages [utl::teeStringEnd]
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   error "scan: the SDC did not read cleanly"

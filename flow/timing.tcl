@@ -4,7 +4,7 @@
 # scan_en free and bounds it as placement does, so that shift paths get hold repair.
 proc read_flow_sdc {} {
   utl::teeStringBegin
-  namespace eval ::flow_sdc { source flow/lart_func.sdc }
+  namespace eval ::flow_sdc [list source $::env(SDC_FUNC)]
   set messages [utl::teeStringEnd]
   if {[regexp {WARNING|ERROR} $messages]} {
     error "the functional SDC did not read cleanly"

@@ -20,7 +20,7 @@ VIEW_CASES = $(sort $(wildcard tests/cases/views/*.case tests/cases/views/*/*/*)
 VIEW_CHECK_REPORT = $(REPORTS_DIR)/views_check.txt
 VIEW_CHECK = python3 flow/check_views.py --views $(VIEWS_DIR) --database $(VIEW_DB) --corners $(VIEW_CORNERS) \
   --design $(DESIGN) --pin-layer $(PIN_LAYER) --top-layer $(MAX_ROUTING_LAYER) --plan flow/floorplan.tcl \
-  --sdc flow/lart_func.sdc --cases tests/cases/views --work $(FLOW_DIR)/views_check --report $(VIEW_CHECK_REPORT)
+  --sdc $(SDC_FUNC) --cases tests/cases/views --work $(FLOW_DIR)/views_check --report $(VIEW_CHECK_REPORT)
 
 .PHONY: views check-views
 
@@ -50,19 +50,19 @@ views: $(VIEW_SOURCES)
 	  --outputs $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_pins.csv \
 	  -- $(VIEW_ENV) VIEW_KIND=abstract $(OPENROAD) flow/views.tcl
 	@for mode in $(VIEW_MODES); do \
-	  $(STAGE) views_sdc_$$mode --inputs $(VIEW_TIMING_INPUTS) flow/lart_$$mode.sdc \
+	  $(STAGE) views_sdc_$$mode --inputs $(VIEW_TIMING_INPUTS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    --settings "$(call settings,DESIGN VIEWS_DIR VT_LIST SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD)" \
 	    --outputs $(VIEWS_DIR)/$(DESIGN)_$$mode.sdc \
 	    -- $(VIEW_ENV) VIEW_KIND=sdc VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
-	  $(STAGE) views_lib_$$corner --inputs $(VIEW_TIMING_INPUTS) flow/lart_func.sdc \
+	  $(STAGE) views_lib_$$corner --inputs $(VIEW_TIMING_INPUTS) $(SDC_FUNC) $(SDC_SHIFT) \
 	    --settings "$(call settings,DESIGN VIEWS_DIR VT_LIST) VIEW_CORNER=$$corner" \
 	    --outputs $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(VIEWS_DIR)/$(DESIGN)_$${corner}_early.lib \
 	    -- $(VIEW_ENV) VIEW_KIND=liberty VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 	@$(STAGE) views_check --inputs flow/check_views.py flow/check_views.tcl $(LOADER) flow/floorplan.tcl \
-	  flow/lart_func.sdc flow/setup_platform.py $(VIEW_CASES) $(VIEW_DB) $(VIEW_FILES) \
+	  $(SDC_FUNC) $(SDC_SHIFT) flow/setup_platform.py $(VIEW_CASES) $(VIEW_DB) $(VIEW_FILES) \
 	  --settings "$(call settings,DESIGN VIEWS_DIR VT_LIST PIN_LAYER MAX_ROUTING_LAYER) VIEW_CORNERS=$(VIEW_CORNERS)" \
 	  --outputs $(VIEW_CHECK_REPORT) -- $(VIEW_CHECK)
 

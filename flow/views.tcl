@@ -20,7 +20,7 @@ proc add_header {path line} {
 # The SDC of a mode, with the commands named in drop left out. Any warning while
 # reading it stops the run.
 proc read_mode_sdc {mode drop} {
-  set handle [open flow/lart_$mode.sdc]
+  set handle [open $::env(SDC_[string toupper $mode])]
   set text [string map [list "\\\n" " "] [read $handle]]
   close $handle
   set kept {}
@@ -33,7 +33,7 @@ proc read_mode_sdc {mode drop} {
   namespace eval ::view_sdc [join $kept \n]
   set messages [utl::teeStringEnd]
   if {[regexp {WARNING|ERROR} $messages]} {
-    error "views: flow/lart_$mode.sdc did not read cleanly"
+    error "views: $::env(SDC_[string toupper $mode]) did not read cleanly"
   }
 }
 
@@ -108,7 +108,7 @@ switch $kind {
     read_mode_sdc $mode {}
     write_sdc -no_timestamp $views/${design}_$mode.sdc
     add_header $views/${design}_$mode.sdc \
-      "# Constraints of $design in mode $mode, written by flow/views.tcl (write_sdc) from flow/lart_$mode.sdc and $source_note"
+      "# Constraints of $design in mode $mode, written by flow/views.tcl (write_sdc) from $::env(SDC_[string toupper $mode]) and $source_note"
   }
 
   liberty {
