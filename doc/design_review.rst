@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed before design work by reviewers who had no part in it, working concrete
 cases through it. A second reading of the plan and the requirements added four cases (R1 to R4), and a
-reading of release 1.0 added R5, which release 1.1 fixes. Each row
+reading of release 1.0 added R5, which release 1.1 fixes. The plan of the 900 MHz grade was read the same
+way, which gave G1 to G5. Each row
 gives the failing case, how the design answers it, and the bench run, model or flow run that covers it.
 Bench runs are named by their plusargs in design.json. The Murphi models are described in models/README.rst.
 
@@ -131,3 +132,43 @@ Bench runs are named by their plusargs in design.json. The Murphi models are des
      - bench ``test=parity`` (an upset in each way's slot; a private entry whose slot equals the current
        EAX but disagrees with its parity bit, which hits on release 1.0; an upset in another way's slot
        across a fill of the same set)
+   * - G1
+     - high
+     - The grade's bench was to be locked in release 1.1's patched form, while the project keeps release
+       1.0's bench files with ``eco/eax_parity_bench.patch``. The lock check would fail, and once the
+       patched files were copied in, ``make eco-source`` would find the patch applied and stop, so release
+       1.1 would no longer rebuild.
+     - The lock holds the bench as the project keeps it: release 1.0's ``tb/`` files, the macro model and
+       the patch. The grade's bench is the patched copy that ``make eco-source`` writes.
+     - CI's lock check on every landing; the clean-checkout ``make signoff``, which rebuilds release 1.1
+   * - G2
+     - high
+     - The floorplan sized the core from the netlist at 52% and its check held the start to 52.0 +/- 0.5%.
+       A faster synthesis with 2% more cell area (7,393 um2) gives a 22,256 um2 die, which breaks the
+       frozen outline and the die goal, or in a fixed die a 52.7% start, which breaks the check.
+     - The grade takes release 1.1's die from its settings and places the pins with the same script. The
+       start follows from the netlist, with a ceiling of 55% that the floorplan stage and its check hold.
+     - the grade's floorplan check (starting utilization against 55%, die against release 1.1's)
+   * - G3
+     - medium
+     - The only locked bound on the outline was the 800 MHz ceiling of 22,100 um2. A netlist 0.8% larger
+       gives 210.222 x 105.030 um (22,080 um2), which passes it while every pin moves.
+     - The die-area goal of the grade is the die's own 21,960.6 um2 (21,960 to 21,961), and the grade's
+       sign-off freezes ports, pins, pin order and outline against release 1.1's final database.
+     - sign-off's goals and frozen checks on the grade
+   * - G4
+     - medium
+     - Budgets scaled with the period (444 to 587 ps) would have moved 56 to 73 ps of every crossing onto
+       neighbours whose routes to these pins do not change. A load/store unit closed to the specification's
+       500 ps would then miss by 56 ps (500 + 627 + 40 against 1,111), unseen by the block's sign-off.
+     - The grade keeps the specification's absolute budgets.
+     - sign-off's sdc and slack checks on the grade
+   * - G5
+     - low
+     - At 1,111 ps the fetch return loses 139 ps of port slack on release 1.1's database (``tf_rsp_id[1]``
+       from +59.6 to -81.4 ps). A register after the pins would move the walk timing that the bench
+       checks, and the pins are frozen.
+     - The plan lists each interface's slack at 1,111 ps. The fetch return is closed inside its cycle:
+       the walk's response gate beside its registers, and the id decode and slot enables duplicated
+       for the response side.
+     - the port table of the grade's timing report; sign-off's slack check on the grade

@@ -607,3 +607,97 @@ Risks
 - Until release 1.1 the EAX macro had no parity, so an upset EAX field went uncounted. It could only
   turn a private entry's hits into misses, since a load of CR8 purges both levels. Release 1.1 keeps
   each slot's parity in its way's tag word.
+
+900 MHz grade
+-------------
+
+The block has a second grade, ``lart_900``, with ``clk`` at 900 MHz (1,111 ps), still locked at 1:4 to
+the memory transfer rate of 3,600 MT/s. It has release 1.1's function, outline and pins, and it is
+release 1.1 cycle for cycle at its ports: 4 cycles on a micro-ALB hit, 7 on a main-ALB hit and
+11 + n(L + 3) on a walk. The load/store unit schedules its wake-ups against those latencies, so no
+stage is added. Logic may be restructured inside a stage, duplicated for fan-out or moved between
+internal registers where the ports see the same cycles. ``pclk``, scan shift, the uncertainties and the
+port budgets are unchanged. The 800 MHz part stays release 1.1.
+
+The grade's sources are release 1.1's with the patches in ``grade/``, which ``make grade-source``
+applies to a copy. Its flow runs the same scripts with the settings of flow/config.mk in its own folder
+(``build/flow-900``). Release 1.0 and release 1.1 are rebuilt by the flows of their own commits in
+exports of those commits (``make base`` and ``make release-1.1``).
+
+Budgets at 1,111 ps
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the specification's absolute figures, because the neighbours' routes to these pins
+do not get shorter with the clock. What is left inside the block therefore falls by the whole 139 ps.
+
+==============================  =====  =========  ==========  ======================
+ports                           dir    outside    inside      after uncertainty
+==============================  =====  =========  ==========  ======================
+``req*`` inputs                 in     500 ps     611 ps      571 ps less setup
+``req*_ready``                  out    550 ps     561 ps      521 ps
+``arw*``                        in     660 ps     451 ps      411 ps less setup
+``res*``                        out    550 ps     561 ps      521 ps
+``tf_rsp_*``, ``tf_req_ready``  in     625 ps     486 ps      446 ps less setup
+``tf_req_*`` outputs            out    625 ps     486 ps      446 ps
+``apb_*``                       both   4 ns       6 ns        5.96 ns
+==============================  =====  =========  ==========  ======================
+
+Release 1.1's final database, timed under these constraints, misses by 110.4 ps on 217 endpoints, and
+its fetch return by 81.4 ps (run record "Feasibility of the 900 MHz grade on release 1.1"). The same
+netlist placed, with ideal clocks, misses by 32.2 ps on four endpoints. The loss between the two comes
+from the clock tree and the routed wires, and the RTL changes below answer what is left.
+
+Area
+~~~~
+
+The die is release 1.1's, 209.628 x 104.760 um, set as a fixed figure in the settings. The core is
+200.988 x 100.440 um (20,187 um2), so the ceiling of 55% starting utilization, counted as release 1.1's
+52% start (cells after synthesis and macros over the core), leaves 0.55 x 20,187 - 3,250 = 7,853 um2
+for the cells. That is 8.4% over release 1.1's 7,246 um2, and it covers both the RTL changes and what a
+faster synthesis adds. The floorplan stage stops above the ceiling, and the floorplan check holds it.
+Sizing the core from the netlist at 52%, as release 1.1 did, cannot hold in a fixed die: 2% more cell
+area would have moved every pin (review row G2).
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The macro cluster, the pin plan and the grid are release 1.1's. The pins are placed by the same script
+from the same die and cluster position, so they land where release 1.1 put them, and sign-off's frozen
+check proves ports, pins, pin order and outline against release 1.1's final database. Macros may move
+inside the outline in a later pass, but the pin positions do not follow them.
+
+RTL changes
+~~~~~~~~~~~
+
+Each change answers a path of the feasibility record on release 1.1's final database at 1,111 ps.
+
+==========================================  ==========  ==============================================
+path                                        slack       change
+==========================================  ==========  ==============================================
+``apb_purge``, ``alb_enable`` to            -110.4,     the event counters' increments and enables
+``u_events.count``                          -93.1       are built from registered terms
+``alb_enable`` to ``alb_queue_free``,       -87.8,      ``alb_enable`` is duplicated for its consumer
+``u_alb.entry_slot``, walk slot gates       -85.2       groups, each copy kept by synthesis
+``tf_rsp_id`` to the walk's response gate   -81.4       id decode and slot enables duplicated for the
+and ``slot_state``                                      response side and placed beside the
+                                                        ``tf_rsp`` pins
+``u_alb.w_key`` to ``u_alb.fill_eax_word``  -63.1       the EAX fill select from registered terms
+``u_req.u_ualb.hit_vector`` to              -62.0       the queue-free update from the registered hit
+``alb_queue_free``                                      vector, ahead of its fan-out
+==========================================  ==========  ==============================================
+
+The locked top-level bench runs on the grade's RTL unchanged, and so do the unit benches, their mutants,
+the proofs and the four-state check.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.1's ``clk`` tree has 106.0 ps of skew at SS (insertion 336.6 to 442.7 ps). The grade's tree
+must reach every ``clk`` sink, macros included, within 55 ps at SS as the clock report of the hand-off
+reports measures it. The plan is a trunk from the north clock pin over the cluster, clock gates placed
+beside the register groups they drive, the gated and free branches balanced against each other, and the
+macro clock pins in the same balance. A gate's clock pin comes before its branch, so the logic into a
+gate's enable loses that branch's delay. In release 1.1 the walk's slot and response gates stood 107 to
+133 ps ahead of the registers' mean, which is most of the fetch return's loss. A gate beside its
+registers has a short branch behind it and gives most of that back. The trunk rule holds through the
+ECO, and the trunk nets that the ECO reroutes are routed under it.
