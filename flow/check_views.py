@@ -363,6 +363,24 @@ def check_lef(report, lef_path, plan, args):
     return macro
 
 
+def check_reference_pins(report, macro, reference_path):
+    """Size and pins equal to another grade's LEF, so that either drops into the same place."""
+    reference = read_lef(reference_path)
+    report.item(macro["size"] == reference["size"],
+                f"size {macro['size'][0]:.3f} x {macro['size'][1]:.3f} um, the reference's "
+                f"{reference['size'][0]:.3f} x {reference['size'][1]:.3f} um")
+    differ = []
+    for name in sorted(set(macro["pins"]) | set(reference["pins"])):
+        mine, theirs = macro["pins"].get(name), reference["pins"].get(name)
+        if mine is None or theirs is None:
+            differ.append(f"{name} only in {'the reference' if mine is None else 'these views'}")
+        elif sorted(mine["rects"]) != sorted(theirs["rects"]) or mine["direction"] != theirs["direction"] \
+                or mine["use"] != theirs["use"]:
+            differ.append(f"{name} differs from the reference")
+    report.item(not differ, f"every pin equals the reference's ({len(reference['pins'])} pins in {reference_path})"
+                + (f"; {'; '.join(differ[:6])}" if differ else ""))
+
+
 def check_pin_order(report, csv_path, macro):
     if not os.path.isfile(csv_path):
         raise CheckError(f"{csv_path} is missing")
@@ -620,7 +638,7 @@ def read_case(path):
             case["library"] = values[0]
         elif keyword == "expect" and values:
             case["expect"] = " ".join(values)
-        elif keyword in ("swap", "swap-rows", "layer", "drop-pin", "drop-obstruction", "shift", "drop-arc", "kit",
+        elif keyword in ("swap", "swap-rows", "layer", "move-pin", "drop-pin", "drop-obstruction", "shift", "drop-arc", "kit",
                          "replace"):
             case["edits"].append((keyword, values))
         else:
@@ -648,6 +666,15 @@ def edit_lef(text, keyword, values):
     if keyword == "layer" and len(values) == 2:
         block = pin_blocks(text, values[0])
         new = re.sub(r"LAYER \S+ ;", f"LAYER {values[1]} ;", block.group(0))
+        return text[:block.start()] + new + text[block.end():]
+    if keyword == "move-pin" and len(values) == 2:
+        block = pin_blocks(text, values[0])
+        step = float(values[1])
+
+        def moved(found):
+            x1, y1, x2, y2 = map(float, found.group(1).split())
+            return f"RECT {x1 + step:.4f} {y1:.4f} {x2 + step:.4f} {y2:.4f} ;"
+        new = re.sub(r"RECT ([-0-9. ]+) ;", moved, block.group(0))
         return text[:block.start()] + new + text[block.end():]
     if keyword == "drop-pin" and len(values) == 1:
         block = pin_blocks(text, values[0])
@@ -751,7 +778,9 @@ def run_case(trial, case, folder, args, blocks):
             text = edit_lef(text, keyword, values)
         bad = os.path.join(folder, f"{design}.lef")
         open(bad, "w").write(text)
-        check_lef(trial, bad, read_plan(args.plan), args)
+        macro = check_lef(trial, bad, read_plan(args.plan), args)
+        if args.reference_lef:
+            check_reference_pins(trial, macro, args.reference_lef)
     elif case["part"] == "pins":
         lines = open(os.path.join(views, f"{design}_pins.csv")).read().splitlines(keepends=True)
         for keyword, values in case["edits"]:
@@ -800,6 +829,7 @@ def main():
     parser.add_argument("--cases", default="tests/cases/views", help="folder of negative cases (*.case)")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--reference-lef", help="LEF whose size and pins these views must keep")
     args = parser.parse_args()
     args.sdc = os.path.abspath(args.sdc)
 
@@ -839,6 +869,8 @@ def main():
         plan = read_plan(args.plan)
         lef = os.path.join(views, f"{design}.lef")
         macro = check_lef(report, lef, plan, args)
+        if args.reference_lef:
+            check_reference_pins(report, macro, args.reference_lef)
         check_pin_order(report, os.path.join(views, f"{design}_pins.csv"), macro)
 
         # Timing of each corner

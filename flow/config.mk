@@ -22,6 +22,8 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 export CLOCK_PERIOD_PS := 1111
 export SDC_FUNC := flow/lart_900_func.sdc
 export SDC_SHIFT := flow/lart_900_shift.sdc
+# Skew of clk over all its sinks at SS, registers and macro clock pins, as the clock report counts it
+export CLOCK_SKEW_LIMIT_PS := 55
 
 # Release 1.1 sources: release 1.0's RTL, bench and models with the patches of eco/, in a copy
 export ECO_SOURCE := build/eco

@@ -3,15 +3,16 @@
 
 DRC_SEEDS_DIR ?= $(FLOW_DIR)/drc_seeds
 DRC_COVER_REPORT ?= $(REPORTS_DIR)/drc_cover.txt
-DRC_SEEDS ?= 1
-DRC_SEED_BUDGET ?= 40
+# The seeds whose windows covered 192 of the 231 windows of release 1.1's die
+DRC_SEEDS ?= 1 25 16 6 18 20 8 23 28 3 5 30 33 7 10 11 17 21
+DRC_SEED_BUDGET ?= 18
 # With DRC_PLAN = N, seeds 1 to N are probed for the windows that they draw and only a set that
 # covers the die runs in full
 DRC_PLAN ?= 0
 # One core a run and three runs at once; a run peaks at about 2.6 GB
 DRC_JOBS ?= 3
 DRC_THREADS ?= 1
-DRC_COVER = $(PYTHON_EXE) flow/drc_cover.py --config signoff/lart.toml --report $(DRC_COVER_REPORT)
+DRC_COVER = $(PYTHON_EXE) flow/drc_cover.py --config signoff/lart_900.toml --report $(DRC_COVER_REPORT)
 
 .PHONY: drc-cover check-drc-cover-cases
 

@@ -120,6 +120,21 @@ puts $handle "\nClock tree: arrival of the rising edge at the register clock pin
   spread (skew), then each SRAM clock pin against the registers' mean\n"
 puts $handle $tree
 
+# Skew of clk over every sink, registers and macro clock pins, against the grade's limit
+set times {}
+foreach pin [sta::all_registers -clock_pins] {
+  set arrivals [clock_pin_arrivals $pin]
+  if {[dict exists $arrivals clk $corner]} { lappend times [dict get $arrivals clk $corner] }
+}
+if {![llength $times]} {
+  error "report_timing: no clk arrival at any sink"
+}
+set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+set limit $::env(CLOCK_SKEW_LIMIT_PS)
+puts $handle [format "\nclk over all %d sinks, registers and macros: %.1f to %.1f ps, skew %.1f ps, %s the %s ps\
+  limit at %s" [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $skew \
+  [expr {$skew <= $limit ? "within" : "over"}] $limit $::env(SIGNOFF_CORNER_SETUP)]
+
 # Port budgets
 puts $handle "\nPort budgets: worst $check slack over each interface's ports, with the port that sets it. The\
   budgets are the external delays of $::env(SDC_[string toupper $mode]), and the timed column counts the ports with a\

@@ -1,7 +1,7 @@
 # Hand-off reports of the final database: IR drop, timing, utilization and pictures
 
-REPORTS_OUT ?= $(abspath build/views/reports)
-REPORTS_WORK ?= $(abspath build/reports)
+REPORTS_OUT ?= $(abspath build/views-900/reports)
+REPORTS_WORK ?= $(abspath build/reports-900)
 REPORT_DB ?= $(FLOW_DIR)/6_final.odb
 # Left empty for a database before routing, whose parasitics are then estimated from placement
 REPORT_SPEF ?= $(FLOW_DIR)/6_final.spef
@@ -53,7 +53,7 @@ reports:
 	@for mode in func shift; do for corner in $(SIGNOFF_CORNER_SETUP) $(SIGNOFF_CORNER_HOLD); do \
 	  $(REPORT_STAGE) report_timing_$${mode}_$$corner --inputs flow/report_timing.tcl flow/clock_report.tcl $(LOADER) \
 	    $(SDC_FUNC) $(SDC_SHIFT) $(REPORT_SDC_HELPERS) $(REPORT_DB) $(REPORT_SPEF) $(PLATFORM_DIR)/manifest.txt \
-	    --settings "$(call settings,$(REPORT_SETTINGS) SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD)" \
+	    --settings "$(call settings,$(REPORT_SETTINGS) SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD CLOCK_SKEW_LIMIT_PS)" \
 	    --outputs $(REPORTS_OUT)/timing_$${mode}_$$corner.txt \
 	    -- $(REPORT_ENV) REPORT_MODE=$$mode REPORT_CORNER=$$corner $(OPENROAD) flow/report_timing.tcl \
 	  || exit 1; done; done

@@ -1,6 +1,6 @@
 # Hand-off views of the final database and their check
 
-VIEWS_DIR ?= $(abspath build/views)
+VIEWS_DIR ?= $(abspath build/views-900)
 VIEW_DB = $(FLOW_DIR)/6_final.odb
 # ASAP7 has one set of extraction rules, so the SPEF of each corner is this one extraction
 VIEW_SPEF = $(FLOW_DIR)/6_final.spef
@@ -18,16 +18,25 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .lef _pins.csv \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 VIEW_CASES = $(sort $(wildcard tests/cases/views/*.case tests/cases/views/*/*/*))
 VIEW_CHECK_REPORT = $(REPORTS_DIR)/views_check.txt
+# The grade keeps release 1.1's size and pins, so its LEF is held against release 1.1's
+VIEW_REFERENCE_LEF = $(RELEASE_DIR)/build/views/lart.lef
 VIEW_CHECK = python3 flow/check_views.py --views $(VIEWS_DIR) --database $(VIEW_DB) --corners $(VIEW_CORNERS) \
   --design $(DESIGN) --pin-layer $(PIN_LAYER) --top-layer $(MAX_ROUTING_LAYER) --plan flow/floorplan.tcl \
-  --sdc $(SDC_FUNC) --cases tests/cases/views --work $(FLOW_DIR)/views_check --report $(VIEW_CHECK_REPORT)
+  --sdc $(SDC_FUNC) --cases tests/cases/views --work $(FLOW_DIR)/views_check --report $(VIEW_CHECK_REPORT) \
+  --reference-lef $(VIEW_REFERENCE_LEF)
 
-.PHONY: views check-views
+.PHONY: views views-lart views-lart_900 check-views
+
+# Views of both grades, release 1.1's by its own commit's make
+views: views-lart_900
+
+views-lart: release-1.1
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) views
 
 $(VIEW_SOURCES):
 	@echo "views: $@ is missing; make finish writes it" >&2; exit 1
 
-views: $(VIEW_SOURCES)
+views-lart_900: $(VIEW_SOURCES) views-lart
 	@mkdir -p $(VIEWS_DIR)
 	@$(STAGE) views_gds --inputs $(VIEW_GDS) flow/check_gds_layers.py \
 	  --settings "DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR)" --outputs $(VIEWS_DIR)/$(DESIGN).gds \
@@ -62,7 +71,7 @@ views: $(VIEW_SOURCES)
 	    -- $(VIEW_ENV) VIEW_KIND=liberty VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 	@$(STAGE) views_check --inputs flow/check_views.py flow/check_views.tcl $(LOADER) flow/floorplan.tcl \
-	  $(SDC_FUNC) $(SDC_SHIFT) flow/setup_platform.py $(VIEW_CASES) $(VIEW_DB) $(VIEW_FILES) \
+	  $(SDC_FUNC) $(SDC_SHIFT) flow/setup_platform.py $(VIEW_CASES) $(VIEW_DB) $(VIEW_FILES) $(VIEW_REFERENCE_LEF) \
 	  --settings "$(call settings,DESIGN VIEWS_DIR VT_LIST PIN_LAYER MAX_ROUTING_LAYER) VIEW_CORNERS=$(VIEW_CORNERS)" \
 	  --outputs $(VIEW_CHECK_REPORT) -- $(VIEW_CHECK)
 
