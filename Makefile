@@ -22,7 +22,7 @@ ECO_DB := $(FLOW_DIR)/6_eco.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: lockstep check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
 
 all: place
 
@@ -190,6 +190,7 @@ include flow/reports.mk
 # Proofs of the slow-result reservation, and the main-ALB bench against its surviving mutants
 include tests/formal/formal.mk
 include tests/unit/lart_alb_mutants.mk
+proofs unit-lart_alb-mutants: grade-source
 
 # Sign-off of both grades with the project's own checks, the two chains side by side. Release
 # 1.1 signs off by its own commit's make in its export, and the grade here. Every check runs,
@@ -229,6 +230,25 @@ function: grade-source
 	signoff run signoff/lart_900.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff-function
 	signoff run signoff/lart.toml -j $(THREADS) --only lock,design --out build/signoff-function-1.1
 
+# The grade against release 1.1 at every output on every edge of the bench, at the grade's period
+# and at release 1.1's, after the check's own cases. The bench's apb and parity runs fail at 1,111
+# ps on release 1.1's RTL as well (signoff/pending), so at that period they are listed misses.
+LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_BENCH_MISSES := apb parity
+lockstep: grade-source
+	@mkdir -p $(LOCKSTEP_DIR)
+	@if bash tests/lockstep/run.sh --out $(LOCKSTEP_DIR)/shared_define --patch tests/cases/lockstep/shared_define.patch \
+	    > $(LOCKSTEP_DIR)/shared_define.log 2>&1; then echo "FAIL  shared_define: the copies were built"; exit 1; \
+	  elif grep -q "would be shared by both copies" $(LOCKSTEP_DIR)/shared_define.log; then \
+	    echo "ok    shared_define: the renaming refused a macro definition"; \
+	  else echo "FAIL  shared_define: stopped for another reason"; cat $(LOCKSTEP_DIR)/shared_define.log; exit 1; fi
+	@if bash tests/lockstep/run.sh --out $(LOCKSTEP_DIR)/exception_count --patch tests/cases/lockstep/exception_count.patch \
+	    --tests exceptions --expect "port apb_prdata" > $(LOCKSTEP_DIR)/exception_count.log 2>&1; then \
+	    echo "ok    exception_count: stopped on port apb_prdata"; \
+	  else echo "FAIL  exception_count: no difference on apb_prdata"; cat $(LOCKSTEP_DIR)/exception_count.log; exit 1; fi
+	bash tests/lockstep/run.sh --out $(LOCKSTEP_DIR)/grade --bench-misses "$(LOCKSTEP_BENCH_MISSES)"
+	bash tests/lockstep/run.sh --out $(LOCKSTEP_DIR)/grade-1250 --clk-period 1.25
+
 # Scan shift simulation through every chain of the stitched database
 scan-sim: scan
 	bash tests/scan/run.sh $(SCAN_DB)
@@ -246,6 +266,7 @@ ci:
 	$(MAKE) proofs
 	$(MAKE) unit-lart_alb-mutants
 	$(MAKE) xcheck
+	$(MAKE) lockstep
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_ODB=$(GLOBAL_DB)
 	$(MAKE) early EARLY_ODB=$(GLOBAL_DB)

@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed before design work by reviewers who had no part in it, working concrete
 cases through it. A second reading of the plan and the requirements added four cases (R1 to R4), and a
 reading of release 1.0 added R5, which release 1.1 fixes. The plan of the 900 MHz grade was read the same
-way, which gave G1 to G5. Each row
+way, which gave G1 to G5. A second reading of the grade's own plan by a reviewer who had no part in it
+gave V1 to V10, and the first run of the locked bench at the grade's period gave G6. Each row
 gives the failing case, how the design answers it, and the bench run, model or flow run that covers it.
 Bench runs are named by their plusargs in design.json. The Murphi models are described in models/README.rst.
 
@@ -172,3 +173,88 @@ Bench runs are named by their plusargs in design.json. The Murphi models are des
        the walk's response gate beside its registers, and the id decode and slot enables duplicated
        for the response side.
      - the port table of the grade's timing report; sign-off's slack check on the grade
+   * - G6
+     - high
+     - The locked bench's ``apb`` and ``parity`` runs fail at 1.111 ns on release 1.1's unchanged RTL
+       (``STATUS 00000001 after core reset``; ``parity trial 1: no parity error counted``). They wait in
+       ``clk`` ticks for effects that cross to the fixed 10 ns ``pclk``, and both pass at 1.25 ns. A grade
+       that is release 1.1 cycle for cycle cannot pass them, and sign-off then measures neither coverage
+       nor mutants on the grade.
+     - The four items stand in signoff/pending with this reason. ``make lockstep`` shows the grade equal
+       to release 1.1 at every output up to the bench's stop at 1.111 ns, and over both runs in full at
+       1.25 ns.
+     - sign-off's bench check on the grade (``SIGNOFF OPEN`` on these rows); ``make lockstep``
+   * - V1
+     - high
+     - The specification's starting utilization is 52%, and the grade's ceiling of 55% would relax it.
+     - The grade's die is fixed, and its netlist starts at 52.01% (7,249.5 um2 of cells), within the
+       half point that release 1.1's check allowed. The 55% ceiling of the grade's speed-grade plan
+       stands in the floorplan stage and check as the bound, and the start is reported.
+     - the grade's floorplan check; the grade's run record
+   * - V2
+     - high
+     - A queue-free count built from the registered hit vector alone would count a hit that the rewrite
+       check turns into a miss in S, leave the count one high and let a thirteenth miss overflow.
+     - The free count is the count of valid entries less the entry that leaves F, with every allocation
+       of the cycle applied. An assertion holds it equal to the entries, and ``req*_ready`` is compared
+       with release 1.1 on every edge.
+     - proof ``alb_reservation`` and its broken variant ``queue_free_stale``; ``make lockstep``
+   * - V3
+     - high
+     - A gate beside its registers still leads them by its branch, so moving the walk's response gate
+       alone would close the fetch return only in the best case.
+     - The response gate opens on ``tf_rsp_valid`` alone, and the slot state no longer reads the fetch
+       ports. The pin-dependent logic is the per-slot "issued" and "outstanding" flags on the D side of
+       flops clocked from the free tree.
+     - the port table of the grade's timing report; sign-off's slack check on the grade
+   * - V4
+     - medium
+     - Registering the EAX fill select could add a macro cycle or use stale replacement state, and a later
+       request could then miss where release 1.1 hit.
+     - The way choice is unchanged and made in W as before. Only the merge of the chosen slot moves to the
+       write cycle, from the word as read and the registered choice, so the fill writes the same word in
+       the same cycle.
+     - ``make lockstep`` (every output, every edge, all bench runs)
+   * - V5
+     - medium
+     - Copies of ``alb_enable``, the output of a synchronizer, could resolve apart or lag a purge by a
+       cycle, and a keep attribute on a wire does not stop Yosys from merging equal flops.
+     - ``alb_enable`` is not duplicated. Its fan-out is left to placement and repair.
+     - sign-off's crossings check on the grade
+   * - V6
+     - medium
+     - The unchanged bench compares the grade with its reference model, not with release 1.1, so a
+       difference that the model tolerates would pass.
+     - ``make lockstep`` runs the bench on a DUT that holds both designs and stops on the first edge at
+       which any output differs. A negative case drops an event count in one copy and must stop there.
+     - ``make lockstep`` in CI, with its cases
+   * - V7
+     - medium
+     - The budget table left out the port buffer, the OCV derate on the launch insertion and the offset of
+       a port register from the mean arrival, which leave about 320 to 350 ps for ``tf_req_*``.
+     - The plan lists those terms, and the port registers stand beside their pins. The mean is the grade's
+       own, computed when the SDC is read on its tree.
+     - the port-register table of the grade's timing report
+   * - V8
+     - medium
+     - The grade's plan said nothing of power and IR drop, which grow with the clock (9 x 3.375 mW in the
+       macros).
+     - The hand-off reports take 3.375 mW a macro and the bench's workload at 1.111 ns, and IR drop keeps
+       its 3% limit a rail. The block is signed off flat and takes the whole 3%, as release 1.1 does.
+     - sign-off's power and ir checks on the grade; ``make reports``
+   * - V9
+     - medium
+     - Only five path groups of 217 failing endpoints had a stated fix, and a clock gate that drives
+       registers in several channels cannot stand beside all of them.
+     - The rest is left to the tree, placement and repair, judged at global route before detailed
+       routing. Gates are placed at the centre of their registers.
+     - sign-off's slack check on the grade; the grade's run record
+   * - V10
+     - low
+     - The SLVT share, the crossings' bounds, the scan-enable budget into clock gates, the macros' place in
+       the tree and the grade's relation to the ECO rules were not stated.
+     - SLVT is held to 32% by the floorplan check, the crossings are bounded to one core period (1,111 ps)
+       in the grade's SDC, ``scan_en`` is held low in ``func`` and timed in ``shift``, the macro clock pins
+       are balanced with the registers, and the grade is a new implementation from synthesis, whose RTL
+       changes stand as patches in ``grade/``.
+     - sign-off's sdc, exceptions and clocks checks; the floorplan check

@@ -642,6 +642,13 @@ ports                           dir    outside    inside      after uncertainty
 ``apb_*``                       both   4 ns       6 ns        5.96 ns
 ==============================  =====  =========  ==========  ======================
 
+What is left after uncertainty must still cover more than the register's setup or clock-to-output. The
+port buffer takes 15 to 25 ps, the 5% late derate takes about 19 ps of a launch insertion of 390 ps, and
+a port register clocked away from the registers' mean gains or loses that offset, because the budgets
+count from the mean. For ``tf_req_*`` that leaves roughly 320 to 350 ps of logic and wire, so the port
+registers stand beside their pins and are not clocked late. The mean is the grade's own, measured on its
+tree at each corner, since the SDC computes it when it is read.
+
 Release 1.1's final database, timed under these constraints, misses by 110.4 ps on 217 endpoints, and
 its fetch return by 81.4 ps (run record "Feasibility of the 900 MHz grade on release 1.1"). The same
 netlist placed, with ideal clocks, misses by 32.2 ps on four endpoints. The loss between the two comes
@@ -669,25 +676,48 @@ inside the outline in a later pass, but the pin positions do not follow them.
 RTL changes
 ~~~~~~~~~~~
 
-Each change answers a path of the feasibility record on release 1.1's final database at 1,111 ps.
+Each change answers a path of the feasibility record on release 1.1's final database at 1,111 ps, and
+each keeps the cycle at which every register of the ports' logic changes.
 
 ==========================================  ==========  ==============================================
 path                                        slack       change
 ==========================================  ==========  ==============================================
-``apb_purge``, ``alb_enable`` to            -110.4,     the event counters' increments and enables
-``u_events.count``                          -93.1       are built from registered terms
-``alb_enable`` to ``alb_queue_free``,       -87.8,      ``alb_enable`` is duplicated for its consumer
-``u_alb.entry_slot``, walk slot gates       -85.2       groups, each copy kept by synthesis
-``tf_rsp_id`` to the walk's response gate   -81.4       id decode and slot enables duplicated for the
-and ``slot_state``                                      response side and placed beside the
-                                                        ``tf_rsp`` pins
-``u_alb.w_key`` to ``u_alb.fill_eax_word``  -63.1       the EAX fill select from registered terms
-``u_req.u_ualb.hit_vector`` to              -62.0       the queue-free update from the registered hit
-``alb_queue_free``                                      vector, ahead of its fan-out
+``apb_purge``, ``alb_enable`` to            -110.4,     A counter is clocked only when it counts, so
+``u_events.count``                          -93.1       the counters that add at most one add one
+                                                        outright. The others add into bits 2 to 0,
+                                                        and the carry selects the upper bits plus
+                                                        one. A register per counter holds "bits 15
+                                                        to 3 all ones", so no carry runs through all
+                                                        32 bits.
+``alb_enable`` to ``alb_queue_free``        -87.8       The free count is the count of the entries
+                                                        now valid less the hit that leaves stage F,
+                                                        known early in the cycle. Walk start and the
+                                                        two allocations only choose among it, one
+                                                        more, one less and two less.
+``alb_enable`` to the walk slot gates       -85.2       A slot's gate enable is "walk offered and slot
+                                                        idle, or slot answered", all from registers.
+``tf_rsp_id`` to the walk's response gate,  -81.4,      Each slot keeps an "issued" and an
+``slot_state`` and                          -52.0       "outstanding" flag, which read only the
+``event_stray_response``; ``tf_req_ready``              fetch request register and the fetch ports,
+to ``slot_state``                                       so they can stand beside the ``tf`` pins. The
+                                                        slot state no longer reads the fetch ports,
+                                                        and the response gate opens on
+                                                        ``tf_rsp_valid`` alone.
+``u_alb.w_key`` to ``u_alb.fill_eax_word``  -63.1       The fill register takes the EAX word as read,
+                                                        and the chosen way's slot is replaced in the
+                                                        write cycle from registers.
 ==========================================  ==========  ==============================================
 
-The locked top-level bench runs on the grade's RTL unchanged, and so do the unit benches, their mutants,
-the proofs and the four-state check.
+``alb_enable`` itself is not duplicated. It is the second stage of a two-flop synchronizer, and a copy
+would be a second flop sampling the same first stage, which two consumers could see resolve apart. Its
+fan-out is left to placement and repair.
+
+Synthesized at 1,111 ps and timed with ideal clocks at SS, the grade's netlist has no failing endpoint,
+against -77.3 ps for release 1.1's RTL synthesized the same way, for 3.8 um2 more cell area and 11 more
+flops. The new registers each carry an assertion. The grade must match release 1.1 at every output on
+every edge, and ``make lockstep`` checks exactly that: the unchanged bench drives the grade while release
+1.1 runs beside it on the same inputs. The unit benches, their mutants, the proofs and the four-state check
+run on the grade's RTL.
 
 Clock tree
 ~~~~~~~~~~

@@ -10,6 +10,17 @@ name=$(basename "$sby_file" .sby)_$task
 out=build/formal/$name
 mkdir -p build/formal
 
+# The .sby files name the RTL folder as $RTL_DIR and the broken variants as $FORMAL_CASES
+if [ -z "${RTL_DIR:-}" ] || [ ! -d "$RTL_DIR" ]; then
+  echo "$name: FAIL, RTL_DIR does not name an RTL folder" >&2
+  exit 1
+fi
+if [ -z "${FORMAL_CASES:-}" ]; then
+  echo "$name: FAIL, FORMAL_CASES does not name the folder of the broken variants" >&2
+  exit 1
+fi
+export RTL_DIR FORMAL_CASES
+
 if ! command -v sby > /dev/null; then
   echo "$name: FAIL, sby is not installed" >&2
   exit 1

@@ -1,10 +1,12 @@
 # Proofs (SymbiYosys), run from the repository root: make -f tests/formal/formal.mk proofs
 
-# Release 1.1's main ALB, from make eco-source
-ALB_RTL ?= build/eco/rtl/lart_alb.sv
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+RTL_DIR ?= build/grade-900/rtl
 
-FORMAL_CHECK := sh tests/formal/check_proof.sh
-FORMAL_CASES := build/formal/cases
+# The .sby files name the RTL and the broken variants as $$RTL_DIR and $$FORMAL_CASES, which sby
+# expands from the environment. Each RTL tree has its own variants.
+FORMAL_CASES := build/formal/cases/$(notdir $(abspath $(RTL_DIR)/..))
+FORMAL_CHECK := RTL_DIR=$(RTL_DIR) FORMAL_CASES=$(FORMAL_CASES) sh tests/formal/check_proof.sh
 RESERVATION := tests/formal/alb_reservation.sby
 RESULT_QUEUE := tests/formal/result_queue.sby
 REQ_LANES := tests/formal/req_lanes.sby
@@ -36,18 +38,22 @@ proofs-req: $(REQ_CASES:%=$(FORMAL_CASES)/%/lart_req.sv)
 	$(FORMAL_CHECK) fail:req_lanes.port_kept $(REQ_LANES) lane_allow_ignored
 	$(FORMAL_CHECK) fail:req_lanes.miss_room $(REQ_LANES) ready_room_short
 
-# Broken variants, each a patch of one RTL file
-$(FORMAL_CASES)/%/lart_alb.sv: tests/cases/formal/%.patch $(ALB_RTL)
+# Broken variants, each a patch of one RTL file. Where an RTL tree's lines differ, its own patch
+# stands in a folder named after the tree (tests/cases/formal/eco for release 1.1).
+CASE_TREE := tests/cases/formal/$(notdir $(abspath $(RTL_DIR)/..))
+
+$(FORMAL_CASES)/%/lart_alb.sv: tests/cases/formal/%.patch $(RTL_DIR)/lart_alb.sv
 	mkdir -p $(@D)
-	patch --fuzz=0 --quiet --reject-file=- -o - $(ALB_RTL) $< > $@.new
+	patch --fuzz=0 --quiet --reject-file=- -o - $(RTL_DIR)/lart_alb.sv \
+	  $$(if [ -f $(CASE_TREE)/$*.patch ]; then echo $(CASE_TREE)/$*.patch; else echo $<; fi) > $@.new
 	mv $@.new $@
 
-$(FORMAL_CASES)/%/lart_result.sv: tests/cases/formal/%.patch rtl/lart_result.sv
+$(FORMAL_CASES)/%/lart_result.sv: tests/cases/formal/%.patch $(RTL_DIR)/lart_result.sv
 	mkdir -p $(@D)
-	patch --fuzz=0 --quiet --reject-file=- -o - rtl/lart_result.sv $< > $@.new
+	patch --fuzz=0 --quiet --reject-file=- -o - $(RTL_DIR)/lart_result.sv $< > $@.new
 	mv $@.new $@
 
-$(FORMAL_CASES)/%/lart_req.sv: tests/cases/formal/%.patch rtl/lart_req.sv
+$(FORMAL_CASES)/%/lart_req.sv: tests/cases/formal/%.patch $(RTL_DIR)/lart_req.sv
 	mkdir -p $(@D)
-	patch --fuzz=0 --quiet --reject-file=- -o - rtl/lart_req.sv $< > $@.new
+	patch --fuzz=0 --quiet --reject-file=- -o - $(RTL_DIR)/lart_req.sv $< > $@.new
 	mv $@.new $@

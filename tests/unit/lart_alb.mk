@@ -2,13 +2,13 @@
 # Run from the repository root: make -f tests/unit/lart_alb.mk
 # The bench models and monitors use blocking code at clock edges, hence BLKSEQ and PROCASSINIT are off.
 
-# Release 1.1's main ALB, from make eco-source
-ALB_RTL ?= build/eco/rtl/lart_alb.sv
-
-UNIT_BUILD ?= build/unit
-LART_ALB_SOURCES := rtl/lart_pkg.sv tb/lart_sram_fault_pkg.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_L.sv \
-                    rtl/lart_clock_gate.sv rtl/lart_sram.sv rtl/lart_walk.sv $(ALB_RTL) \
-                    tests/unit/lart_alb_tb.sv
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+RTL_DIR ?= build/grade-900/rtl
+# Each RTL tree builds in a folder of its own, so that a pass of one is never taken for the other
+UNIT_BUILD ?= build/unit/$(notdir $(abspath $(RTL_DIR)/..))
+LART_ALB_SOURCES := $(RTL_DIR)/lart_pkg.sv tb/lart_sram_fault_pkg.sv sim/fakeram7_128x64.sv \
+                    sim/ICGx1_ASAP7_75t_L.sv $(RTL_DIR)/lart_clock_gate.sv $(RTL_DIR)/lart_sram.sv \
+                    $(RTL_DIR)/lart_walk.sv $(RTL_DIR)/lart_alb.sv tests/unit/lart_alb_tb.sv
 
 .PHONY: unit-lart_alb
 unit-lart_alb: $(UNIT_BUILD)/lart_alb/pass

@@ -1,12 +1,13 @@
 # Main-ALB unit bench against the lart_alb mutants of tests/cases/formal: make -f tests/unit/lart_alb_mutants.mk
 
-# Release 1.1's main ALB, from make eco-source
-ALB_RTL ?= build/eco/rtl/lart_alb.sv
-
-UNIT_BUILD ?= build/unit
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+RTL_DIR ?= build/grade-900/rtl
+# Each RTL tree builds in a folder of its own, so that a pass of one is never taken for the other
+UNIT_BUILD ?= build/unit/$(notdir $(abspath $(RTL_DIR)/..))
 ALB_MUTANT_DIR := $(UNIT_BUILD)/lart_alb_mutants
-ALB_MUTANT_COMMON := rtl/lart_pkg.sv tb/lart_sram_fault_pkg.sv sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_L.sv \
-                     rtl/lart_clock_gate.sv rtl/lart_sram.sv rtl/lart_walk.sv
+ALB_MUTANT_COMMON := $(RTL_DIR)/lart_pkg.sv tb/lart_sram_fault_pkg.sv sim/fakeram7_128x64.sv \
+                     sim/ICGx1_ASAP7_75t_L.sv $(RTL_DIR)/lart_clock_gate.sv $(RTL_DIR)/lart_sram.sv \
+                     $(RTL_DIR)/lart_walk.sv
 ALB_MUTANTS := end_grant reserved_count
 
 # Every build leaves out the RTL's assertions, as sign-off's mutant runs do, so that only the bench's own
@@ -22,16 +23,16 @@ endef
 .PHONY: unit-lart_alb-mutants
 unit-lart_alb-mutants: $(ALB_MUTANT_DIR)/rtl.pass $(ALB_MUTANTS:%=$(ALB_MUTANT_DIR)/%.caught)
 
-$(ALB_MUTANT_DIR)/rtl.pass: $(ALB_MUTANT_COMMON) $(ALB_RTL) tests/unit/lart_alb_tb.sv
+$(ALB_MUTANT_DIR)/rtl.pass: $(ALB_MUTANT_COMMON) $(RTL_DIR)/lart_alb.sv tests/unit/lart_alb_tb.sv
 	rm -f $@
-	$(call alb_mutant_build,rtl,$(ALB_RTL))
+	$(call alb_mutant_build,rtl,$(RTL_DIR)/lart_alb.sv)
 	grep -q "lart_alb_tb PASSED" $(ALB_MUTANT_DIR)/rtl/run.log || (tail -n 20 $(ALB_MUTANT_DIR)/rtl/run.log; false)
 	echo "rtl: $$(grep 'lart_alb_tb PASSED' $(ALB_MUTANT_DIR)/rtl/run.log)"
 	touch $@
 
-$(ALB_MUTANT_DIR)/%/lart_alb.sv: tests/cases/formal/%.patch $(ALB_RTL)
+$(ALB_MUTANT_DIR)/%/lart_alb.sv: tests/cases/formal/%.patch $(RTL_DIR)/lart_alb.sv
 	mkdir -p $(@D)
-	patch --fuzz=0 --quiet --reject-file=- -o - $(ALB_RTL) $< > $@.new
+	patch --fuzz=0 --quiet --reject-file=- -o - $(RTL_DIR)/lart_alb.sv $< > $@.new
 	mv $@.new $@
 
 # The run must end in the bench's FAILED line after a slow-queue overflow; a pass or a crash is an error

@@ -2,10 +2,14 @@
 # Run from the repository root: make -f tests/unit/lart_control.mk
 # The bench drives and monitors with blocking code at clock edges, hence BLKSEQ and PROCASSINIT are off.
 
-UNIT_BUILD ?= build/unit
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+RTL_DIR ?= build/grade-900/rtl
+# Each RTL tree builds in a folder of its own, so that a pass of one is never taken for the other
+UNIT_BUILD ?= build/unit/$(notdir $(abspath $(RTL_DIR)/..))
 LART_CONTROL_DIR := $(UNIT_BUILD)/control
-LART_CONTROL_SOURCES := rtl/lart_pkg.sv sim/ICGx1_ASAP7_75t_L.sv rtl/lart_clock_gate.sv rtl/lart_sync.sv \
-                        rtl/lart_reset_sync.sv rtl/lart_arf.sv rtl/lart_events.sv rtl/lart_cdc.sv rtl/lart_apb.sv \
+LART_CONTROL_SOURCES := $(RTL_DIR)/lart_pkg.sv sim/ICGx1_ASAP7_75t_L.sv $(RTL_DIR)/lart_clock_gate.sv \
+                        $(RTL_DIR)/lart_sync.sv $(RTL_DIR)/lart_reset_sync.sv $(RTL_DIR)/lart_arf.sv \
+                        $(RTL_DIR)/lart_events.sv $(RTL_DIR)/lart_cdc.sv $(RTL_DIR)/lart_apb.sv \
                         tests/unit/lart_control_tb.sv
 LART_CONTROL_BENCH := $(LART_CONTROL_DIR)/obj/Vlart_control_tb
 

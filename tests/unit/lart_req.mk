@@ -1,10 +1,13 @@
 # Request-lane unit bench, with one run of illegal input that a DUT assertion must stop
 # Run from the repository root: make -f tests/unit/lart_req.mk
 
-UNIT_BUILD ?= build/unit
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+RTL_DIR ?= build/grade-900/rtl
+# Each RTL tree builds in a folder of its own, so that a pass of one is never taken for the other
+UNIT_BUILD ?= build/unit/$(notdir $(abspath $(RTL_DIR)/..))
 LART_REQ_DIR := $(UNIT_BUILD)/lart_req
-LART_REQ_SOURCES := rtl/lart_pkg.sv sim/ICGx1_ASAP7_75t_L.sv rtl/lart_clock_gate.sv rtl/lart_ualb.sv rtl/lart_req.sv \
-                    tests/unit/lart_req_tb.sv
+LART_REQ_SOURCES := $(RTL_DIR)/lart_pkg.sv sim/ICGx1_ASAP7_75t_L.sv $(RTL_DIR)/lart_clock_gate.sv \
+                    $(RTL_DIR)/lart_ualb.sv $(RTL_DIR)/lart_req.sv tests/unit/lart_req_tb.sv
 
 .PHONY: unit-lart_req
 unit-lart_req: $(LART_REQ_DIR)/pass $(LART_REQ_DIR)/eax.caught

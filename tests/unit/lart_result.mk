@@ -1,10 +1,13 @@
 # Result-port unit bench, with two runs of illegal traffic that the DUT assertions must stop
 # Run from the repository root: make -f tests/unit/lart_result.mk
 
-UNIT_BUILD ?= build/unit
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+RTL_DIR ?= build/grade-900/rtl
+# Each RTL tree builds in a folder of its own, so that a pass of one is never taken for the other
+UNIT_BUILD ?= build/unit/$(notdir $(abspath $(RTL_DIR)/..))
 LART_RESULT_DIR := $(UNIT_BUILD)/lart_result
-LART_RESULT_SOURCES := rtl/lart_pkg.sv sim/ICGx1_ASAP7_75t_L.sv rtl/lart_clock_gate.sv rtl/lart_result.sv \
-                       tests/unit/lart_result_tb.sv
+LART_RESULT_SOURCES := $(RTL_DIR)/lart_pkg.sv sim/ICGx1_ASAP7_75t_L.sv $(RTL_DIR)/lart_clock_gate.sv \
+                       $(RTL_DIR)/lart_result.sv tests/unit/lart_result_tb.sv
 LART_RESULT_BIN := $(LART_RESULT_DIR)/obj/Vlart_result_tb
 
 .PHONY: unit-lart_result

@@ -1,9 +1,12 @@
 # Micro-ALB unit bench, built for the smallest, planned and largest sizes
 # Run from the repository root: make -f tests/unit/lart_ualb.mk
 
-UNIT_BUILD ?= build/unit
-LART_UALB_SOURCES := rtl/lart_pkg.sv sim/ICGx1_ASAP7_75t_L.sv rtl/lart_clock_gate.sv rtl/lart_ualb.sv \
-                     tests/unit/lart_ualb_tb.sv
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+RTL_DIR ?= build/grade-900/rtl
+# Each RTL tree builds in a folder of its own, so that a pass of one is never taken for the other
+UNIT_BUILD ?= build/unit/$(notdir $(abspath $(RTL_DIR)/..))
+LART_UALB_SOURCES := $(RTL_DIR)/lart_pkg.sv sim/ICGx1_ASAP7_75t_L.sv $(RTL_DIR)/lart_clock_gate.sv \
+                     $(RTL_DIR)/lart_ualb.sv tests/unit/lart_ualb_tb.sv
 LART_UALB_SIZES := 16 24 32
 
 .PHONY: unit-lart_ualb

@@ -4,12 +4,13 @@
 # Icarus reads only part of SystemVerilog, so the RTL is first elaborated by
 # Yosys (read_slang, proc, flatten, no optimization) into plain Verilog, and
 # that is simulated with the sim/ models. When Icarus can read the RTL itself,
-# it is simulated as well and must pass too. RTL_DIR points at another RTL
-# tree, which is how the check is shown to fail on a broken copy.
+# it is simulated as well and must pass too. The RTL is the 900 MHz grade's
+# (build/grade-900/rtl) unless RTL_DIR names another tree: build/eco/rtl for
+# release 1.1, or a broken copy, which is how the check is shown to fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-rtl=${RTL_DIR:-rtl}
+rtl=${RTL_DIR:-build/grade-900/rtl}
 out=build/xcheck
 mkdir -p "$out"
 
