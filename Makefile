@@ -22,7 +22,7 @@ ECO_DB := $(FLOW_DIR)/6_eco.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: lockstep check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
 
 all: place
 
@@ -155,7 +155,7 @@ route: drt
 
 # Repair rounds on the routed database
 eco: drt
-	@$(STAGE) eco --inputs flow/eco.tcl flow/clock_report.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) \
+	@$(STAGE) eco --inputs flow/eco.tcl flow/trunk.tcl flow/trunk_count.py flow/clock_report.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) \
 	  $(ROUTE_DB) $(ROUTE_SPEF) $(RCX_RULES) \
 	  --settings "$(call settings,$(ROUTE_VARS) DRT_END_ITER ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS ECO_PORT_REACH ECO_ROUNDS ECO_CLOCK_PIN_SLEW ECO_CLOCK_BUFFER)" --outputs $(ECO_DB) $(ECO_SPEF) \
 	  -- bash -c 'rm -f $(FLOW_DIR)/6_eco_round.txt; \
@@ -262,6 +262,7 @@ ci:
 	$(MAKE) check-stream-cases
 	$(MAKE) check-grade-sdc
 	$(MAKE) check-eco-patch-cases
+	$(MAKE) check-trunk-cases
 	$(MAKE) check-drc-cover-cases
 	$(MAKE) proofs
 	$(MAKE) unit-lart_alb-mutants
@@ -299,6 +300,10 @@ check-eco-patch-cases: platform
 	  elif grep -q "$$reason" build/cases/eco_patch_$$name.log; then echo "ok    $$name: stopped with '$$reason'"; \
 	  else echo "FAIL  $$name: stopped for another reason"; cat build/cases/eco_patch_$$name.log; exit 1; fi; \
 	done
+
+# The trunk count on small routed cases, three of which must fail
+check-trunk-cases: platform
+	PLATFORM_DIR=$(PLATFORM_DIR) bash tests/cases/trunk/run.sh
 
 # Clock-trunk nets whose wires changed since the detailed route, which gave them the trunk
 # rule's double spacing

@@ -23,22 +23,13 @@ foreach inst [$block getInsts] {
 # routed on M5 and above, so the tree is sized for M5.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the tree builder, which would give the macros a tree of their own
-# and clock them well ahead of the registers. They are hung on the register tree below.
-set macro_clock {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  dict set macro_clock [$inst getName] [$pin getNet]
-  $pin disconnect
-}
+source flow/clock_tree.tcl
 
-# Tree for clk and pclk, clock gates balanced against the free branches
-set leaf_buffer BUFx8_ASAP7_75t_L
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list [list $leaf_buffer BUFx12_ASAP7_75t_L] \
-  -sink_clustering_enable -balance_levels -apply_ndr none
-repair_clock_nets
-set_propagated_clock [all_clocks]
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
+                ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]}]
+}
 
 # Nets of a clock's tree from its port, through buffers and inverters, and with
 # gated set through clock gates too
@@ -61,65 +52,94 @@ proc tree_nets {root {gated 1}} {
   return $nets
 }
 
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
-                ![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]}]
+# Loads of the clk port: registers, clock gates and SRAM clock pins
+set clock_net [[$block findBTerm clk] getNet]
+set free_pins {}
+set gates {}
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } elseif {[is_register_clock $iterm]} {
+    lappend free_pins $iterm
+  } else {
+    error "cts: clk reaches [$inst getName], neither register, clock gate nor SRAM"
+  }
+  $iterm disconnect
 }
 
-# SRAM clock pins on the register tree. Each macro gets a leaf buffer of its own, fed from
-# the net that feeds the ungated leaf buffer nearest to its pin, so that it is clocked with
-# the registers around it.
-set leaves {}
-foreach net [tree_nets [[$block findBTerm clk] getNet] 0] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[is_register_clock $iterm]} {
-      lappend leaves [$driver getInst]
-      break
-    }
+# Trunk: from the port down to the core centre, then an H-tree to one tap in each of
+# eight regions of the core
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set core [$block getCoreArea]
+set core_rect [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $core_rect core_x0 core_y0 core_x1 core_y1
+lassign [pin_point [lindex [[$block findBTerm clk] getBPins] 0]] pin_x pin_y
+set root [add_clock_buffer $trunk_buffer clk_trunk $clock_net $pin_x [expr {$core_y1 - 1.0}]]
+set centre [add_clock_buffer $trunk_buffer clk_trunk_centre $root \
+  [expr {($core_x0 + $core_x1) / 2.0}] [expr {($core_y0 + $core_y1) / 2.0}]]
+set taps [trunk_split $trunk_buffer $centre $core_rect 3 clk_trunk]
+set regions [lmap tap $taps { lindex $tap 0 }]
+
+# Each tap feeds a buffer for its free registers and one for its clock gates
+set tap_buffer BUFx12f_ASAP7_75t_L
+set free_nets {}
+set gate_nets {}
+foreach tap $taps {
+  lassign $tap rect net
+  lassign $rect x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set index [llength $free_nets]
+  lappend free_nets [add_clock_buffer $tap_buffer clk_free_$index $net $x $y]
+  lappend gate_nets [add_clock_buffer $tap_buffer clk_gates_$index $net $x $y]
+}
+foreach iterm $free_pins {
+  $iterm connect [lindex $free_nets [region_of $regions {*}[pin_point $iterm]]]
+}
+
+# Clock gates beside their registers. Synthesis left one gate for each enable, and a gate's
+# registers can spread over half the die, so each gate is split by region and every part
+# is placed at the centre of its own registers.
+set gate_parts {}
+foreach gate $gates {
+  foreach part [split_gate $gate $regions 12 64] {
+    lassign $part inst region
+    [$inst findITerm CLK] connect [lindex $gate_nets $region]
+    lappend gate_parts $inst
   }
 }
-puts "cts: [llength $leaves] leaf buffers on the ungated clk tree"
-set index 0
-dict for {name old_net} $macro_clock {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
-  set pin_box [$pin getBBox]
-  set macro_box [$inst getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  set distance 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $leaf
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  # Beside the pin, in the channel outside the halo; legalized below
-  set outside [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMin] - $outside - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $outside}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s from %s, %.1f um from %s" $name [$net getName] [$feed getName] [um $distance] \
-    [$nearest getName]]
-  incr index
+puts "cts: [llength $gates] clock gates on clk, [llength $gate_parts] after the split by region"
+
+# SRAM clock pins off the tree builder, which would give the macros a tree of their own and
+# clock them well ahead of the registers. Each gets a buffer beside its pin, fed from its
+# region's tap, and is delayed with the groups below.
+set macro_buffers {}
+foreach iterm $macro_pins {
+  lassign [pin_point $iterm] x y
+  set tap [lindex $taps [region_of $regions $x $y] 1]
+  set net [add_clock_buffer $tap_buffer clk_sram_[llength $macro_buffers] $tap $x $y]
+  $iterm connect $net
+  lappend macro_buffers [[$net getFirstOutput] getInst]
 }
+
+# Local trees below the taps and the gates, and the whole of pclk
+set tree_roots [concat $free_nets $gate_nets [lmap inst $gate_parts { [$inst findITerm GCLK] getNet }]]
+set pclk_net [[$block findBTerm pclk] getNet]
+lappend tree_roots $pclk_net
+foreach iterm [$pclk_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend tree_roots [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+set leaf_buffer BUFx8_ASAP7_75t_L
+clock_tree_synthesis -clk_nets [join [lmap net $tree_roots { $net getName }]] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list [list $leaf_buffer BUFx12_ASAP7_75t_L] -sink_clustering_enable -apply_ndr none
+repair_clock_nets
+set_propagated_clock [all_clocks]
 
 # Scan chains ordered by clock leaf. Stitched by location before the tree, a chain hops
 # between leaf nets at almost every flop, and each hop between leaves needed a hold delay
@@ -223,75 +243,27 @@ puts "cts: scan chains ordered by clock leaf, $hops_before hops between leaves b
 detailed_placement
 estimate_parasitics -placement
 
-# Register clock pins below a net, through buffers and inverters
-proc branch_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-        }
-      } elseif {[is_register_clock $iterm]} {
-        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
+# Balance. Every free region, clock gate and SRAM buffer is one group, and groups ahead of
+# the latest get a chain of small buffers ahead of their clock pin.
+set groups {}
+# A free tree is delayed below its tap buffer, where the small delay buffers do not lighten
+# the tap's load and move the clock gates of the same region.
+foreach net $free_nets {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1} {
+    lappend groups [[lindex $loads 0] getInst] [[[lindex $loads 0] getMTerm] getName] $net
+  } else {
+    lappend groups [[$net getFirstOutput] getInst] A $net
   }
-  return $sinks
 }
-
-proc mean_arrival {clock pins} {
-  set corner $::env(SIGNOFF_CORNER_SETUP)
-  set times {}
-  foreach pin $pins {
-    set arrivals [clock_pin_arrivals $pin]
-    if {[dict exists $arrivals $clock $corner]} { lappend times [dict get $arrivals $clock $corner] }
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+foreach inst $gate_parts {
+  lappend groups $inst CLK [[$inst findITerm GCLK] getNet]
 }
-
-# Gated branches balanced against the free one. The tree builder puts the clock gates on a
-# tree of their own and leaves each gated branch up to 60 ps ahead of the free registers,
-# which shows as hold on the scan chains that run between them. Each early gate gets a
-# chain of small buffers ahead of its clock pin, sized in two passes.
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set clock [expr {[lsearch [tree_nets [[$block findBTerm pclk] getNet]] [[$inst findITerm CLK] getNet]] >= 0 ? "pclk" : "clk"}]
-  set sinks [branch_sinks [[$inst findITerm GCLK] getNet]]
-  if {[llength $sinks]} { lappend gates $inst $clock $sinks }
+foreach inst $macro_buffers {
+  lappend groups $inst A [[$inst findITerm Y] getNet]
 }
-set delay_buffer BUFx2_ASAP7_75t_L
-set step 20.0
-set added 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  sta::worst_slack_cmd max
-  set targets {}
-  foreach clock {clk pclk} {
-    dict set targets $clock [mean_arrival $clock [branch_sinks [[$block findBTerm $clock] getNet]]]
-  }
-  set moved 0
-  foreach {inst clock sinks} $gates {
-    set early [expr {[dict get $targets $clock] - [mean_arrival $clock $sinks]}]
-    # The first pass stays short of the target, the second rounds to it
-    set count [expr {int(floor($early / $step + ($pass == 1 ? 0.0 : 0.5)))}]
-    for {set index 0} {$index < $count} {incr index} {
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins "[$inst getName]/CLK"] \
-        -location [list [um $x] [um $y]] -buffer_name clock_delay_$added -net_name clock_delay_$added
-      incr added
-    }
-    if {$count > 0} { incr moved }
-  }
-  puts [format "cts: pass %d, %d clock gates delayed (free branch at %.1f ps on clk)" $pass $moved \
-    [dict get $targets clk]]
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts "cts: $added delay buffers ahead of clock gates"
+balance_groups $groups
+puts "cts: $::clock_delays delay buffers in the tree"
 report_clock_tree $reports/5_cts_clock_tree.txt
 report_clock_skew -setup > $reports/5_cts_skew.txt
 report_clock_skew -hold >> $reports/5_cts_skew.txt

@@ -467,6 +467,8 @@ def main():
             except Unreadable as error:
                 sys.exit(f"drc_cover: {error}")
             args.budget = len(args.seeds)
+        # A terminated script must still stop its runs, which sit in their own sessions
+        signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(128 + number))
         runs = run_seeds(args, vias, db)
     passed = write_report(runs, args, args.report)
     sys.exit(0 if passed else 1)

@@ -25,20 +25,10 @@ foreach inst [$block getInsts] {
 }
 if {$fill_removed} { puts "eco: $fill_removed fill cells removed" }
 
-# The clock trunks leave the trunk rule (double spacing) here. The detailed router of an ECO
-# session rewrites every net that carries the rule and drops the TAPER flag from its pin
-# segments, so a later session reads a pin segment 27 nm from an M2 rail as a spacing marker
-# (205 in the third round of the closing run's first ECO rerun). Without the rule the ECO's
-# router works to the layers' own spacing on every net, and the trunks keep the double
-# spacing that detailed routing gave them wherever the ECO does not reroute them.
-set trunk_rules 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr trunk_rules
-  }
-}
-puts "eco: round $round, trunk rule taken from $trunk_rules nets"
+# Clock trunks keep the trunk rule, and their wires stay as detailed routing left them
+# unless the repair changes their pins or cells (trunk_hold)
+source flow/trunk.tcl
+puts "eco: round $round, [llength [trunk_nets $block]] trunk nets under the trunk rule"
 read_flow_sdc
 use_platform_rc
 keep_cells_out
@@ -75,22 +65,25 @@ foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW)} { lappend slow_clock_pins $pin }
 }
 
-# Router violations that the last round left; the router runs again on them
+# Router violations that the last round left, on which the router runs again, and the trunk
+# nets that it routes again
 set left 0
+set trunks_again {}
 if {$round > 1} {
   set handle [open $flow/6_eco_round.txt]
   set text [read $handle]
   close $handle
   if {![regexp {router violations (\d+)} $text -> left]} { error "eco: no router violation count in $flow/6_eco_round.txt" }
+  regexp {trunk nets to route again:([^\n]*)} $text -> trunks_again
 }
 
-set summary [format "eco: round $round starts at setup %.1f ps, hold %.1f ps, %d slew or capacitance misses, %d ports buffered far from the pin, %d slow register clock pins, %d router violations" \
-  $setup $hold $electrical [llength $far_ports] [llength $slow_clock_pins] $left]
+set summary [format "eco: round $round starts at setup %.1f ps, hold %.1f ps, %d slew or capacitance misses, %d ports buffered far from the pin, %d slow register clock pins, %d router violations, %d trunk nets to route again" \
+  $setup $hold $electrical [llength $far_ports] [llength $slow_clock_pins] $left [llength $trunks_again]]
 puts $summary
 foreach pin $slow_clock_pins {
   puts [format "eco: clock pin %s, slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
 }
-if {$patch eq "" && (($setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $far_ports] && ![llength $slow_clock_pins] && !$left) || !$::env(ECO_REPAIR))} {
+if {$patch eq "" && (($setup >= 0 && $hold >= 0 && $electrical == 0 && ![llength $far_ports] && ![llength $slow_clock_pins] && !$left && ![llength $trunks_again]) || !$::env(ECO_REPAIR))} {
   puts [expr {$::env(ECO_REPAIR) ? "eco: nothing to repair" : "eco: repair is off (ECO_REPAIR = 0)"}]
   if {$round == 1} {
     write_db $flow/6_eco.odb
@@ -254,6 +247,9 @@ foreach inst $changed {
   }
 }
 puts "eco: round $round, [llength $changed] cells new or moved, $beside nets of their neighbours added"
+foreach name $trunks_again {
+  if {[$block findNet $name] ne "NULL" && ![dict exists $touched $name]} { dict set touched $name 1 }
+}
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -272,9 +268,21 @@ global_route -end_incremental
 # route runs again.
 set attempt 0
 while 1 {
+  set unrouted_trunks [trunk_hold $block]
+  foreach net $unrouted_trunks {
+    if {[$net getName] in $trunks_again} {
+      set reason "the last round's router violations or a wire too close to it named it"
+    } elseif {[dict exists $touched [$net getName]]} {
+      set reason "its pins or cells changed"
+    } else {
+      set reason "its wire was removed for pin access"
+    }
+    puts "eco: round $round, trunk net [$net getName] routed under the trunk rule, since $reason"
+  }
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_END_ITER)} error]
   set messages [utl::teeStringEnd]
+  set held_trunks [trunk_release]
   if {!$failed} break
   set blocked [regexp -all -inline {Pin (\S+) does not have access point} $messages]
   if {![llength $blocked] || [incr attempt] > $::env(ECO_ROUTE_ATTEMPTS)} {
@@ -292,9 +300,43 @@ while 1 {
 global_connect
 set violations [detailed_route_num_drvs]
 puts "eco: round $round, $violations router violations"
+set unruled [trunk_unruled $unrouted_trunks]
+foreach entry $unruled {
+  puts "eco: round $round, trunk net [[lindex $entry 0] getName] has [lindex $entry 1]"
+}
+puts "eco: round $round, $held_trunks trunk nets kept their wires, [llength $unrouted_trunks] routed under the trunk rule, [llength $unruled] without a path under it"
+
+# A held trunk cannot give way to the router, so a trunk net that the router's violations
+# name is routed again under the rule in the next round
+set trunks_again {}
+if {$violations} {
+  set handle [open $reports/6_eco_drc.rpt]
+  set text [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && $name ni $trunks_again} { lappend trunks_again $name }
+  }
+  if {[llength $trunks_again]} { puts "eco: round $round, trunk nets in router violations: $trunks_again" }
+}
 
 # The database goes out before the extraction, which drops the router's patches
 write_db $flow/6_eco.odb
+
+# The router holds its new wires to the layers' own spacing from a held trunk, which it
+# sees as a fixed shape without the rule. A trunk that a wire came too close to is routed
+# again under the rule in the next round, where the router keeps the rule's spacing.
+exec openroad -no_init -exit -python flow/trunk_count.py --crowded $flow/6_eco.odb \
+  --report $reports/6_eco_crowded.txt >@ stdout 2>@ stderr
+set handle [open $reports/6_eco_crowded.txt]
+set crowded [read $handle]
+close $handle
+foreach line [split [string trim $crowded] \n] {
+  if {$line eq ""} continue
+  if {![regexp {^(\S+) (\S+) (\S+)$} $line -> name other layer]} { error "eco: cannot read '$line' in $reports/6_eco_crowded.txt" }
+  puts "eco: round $round, $other runs closer than the trunk rule's spacing to trunk net $name on $layer"
+  if {$name ni $trunks_again} { lappend trunks_again $name }
+}
 
 # Timing on the new extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -305,14 +347,15 @@ foreach corner [list $::env(SIGNOFF_CORNER_SETUP) $::env(SIGNOFF_CORNER_HOLD)] {
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set result [format "round %d: %d nets changed, %d rerouted, %d router violations; setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
-  $round [dict size $touched] $rerouted $violations $setup $hold $electrical]
+set result [format "round %d: %d nets changed, %d rerouted, %d router violations, %d trunk nets to route again; setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+  $round [dict size $touched] $rerouted $violations [llength $trunks_again] $setup $hold $electrical]
 puts "eco: $result"
 report_stage_timing 6_eco
 set handle [open $reports/6_eco_rounds.txt [expr {$round == 1 ? "w" : "a"}]]
 puts $handle "$summary\n$result"
 close $handle
 set handle [open $flow/6_eco_round.txt w]
-puts $handle [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $violations == 0 ? "clean after round $round" : "open after round $round"}]
+puts $handle [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $violations == 0 && ![llength $trunks_again] ? "clean after round $round" : "open after round $round"}]
 puts $handle "router violations $violations"
+puts $handle "trunk nets to route again: $trunks_again"
 close $handle
