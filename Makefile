@@ -127,7 +127,7 @@ scan: place
 # Clock tree, scan chains ordered by clock leaf, then repair with the tree built
 POST_PLACE_VARS := SIGNOFF_CORNER_SETUP SIGNOFF_CORNER_HOLD DONT_USE VT_LIST THREADS CELL_PAD_SITES
 cts: scan
-	@$(STAGE) cts --inputs flow/cts.tcl flow/clock_report.tcl flow/timing.tcl flow/scan_chains.tcl $(LOADER) \
+	@$(STAGE) cts --inputs flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/timing.tcl flow/scan_chains.tcl $(LOADER) \
 	  $(SDC_FUNC) $(CTS_INPUT_DB) $(SCAN_CHAINS) \
 	  --settings "$(call settings,$(POST_PLACE_VARS) SCAN_SYNC_FIRST)" --outputs $(CTS_DB) $(CTS_CHAINS) \
 	  -- env CTS_INPUT=$(CTS_INPUT_DB) $(OPENROAD) flow/cts.tcl
