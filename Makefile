@@ -77,13 +77,14 @@ base:
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(BASE_DIR) finish
 
 # Release 1.1's final database, by its own make in an export of its commit, on release 1.0's
-# folder
+# folder. Its floorplan stage runs too: release 1.1's floorplan check counts the starting
+# utilization from 2_floorplan.odb beside the final database, which its ECO flow does not write.
 release-1.1: base
 	@if [ "$$(cat $(RELEASE_DIR)/.commit 2>/dev/null)" != $(RELEASE_COMMIT) ]; then \
 	  rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)/build && git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR) && \
 	  ln -s $(abspath $(BASE_DIR)) $(RELEASE_DIR)/build/base-1.0 && echo $(RELEASE_COMMIT) > $(RELEASE_DIR)/.commit; \
 	fi
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) finish
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) finish floorplan
 
 # Synthesis
 synth: platform grade-source

@@ -731,3 +731,16 @@ gate's enable loses that branch's delay. In release 1.1 the walk's slot and resp
 133 ps ahead of the registers' mean, which is most of the fetch return's loss. A gate beside its
 registers has a short branch behind it and gives most of that back. The trunk rule holds through the
 ECO, and the trunk nets that the ECO reroutes are routed under it.
+
+As built (flow/clock_tree.tcl, run grade-900). The trunk is an H-tree of buffers from the north clock
+pin down to eight tap regions over the core; each tap region has one net for its free registers
+(``clk_free_N``) and one for its clock gates (``clk_gates_N``). A clock gate whose registers lie in
+more than one region is copied once for each region that holds enough of them, and a copy with too
+many registers is split again, so that every gate stands beside its group: the 114 gates of ``clk``
+became 232. Gate copies share the enable and test-enable nets of their original, so the function is
+unchanged, and sign-off's equivalence check compares the final netlist with the RTL. The nine SRAM
+clock pins hang on the trunk through buffers of their own, and balance buffers (BUFx2) hold each
+region's gated and free branches to the same mean arrival. The tree builder then builds only below
+the listed tap and gate nets. No group is placed early or late on purpose. After the tree, the SS
+arrivals span 387.4 to 421.7 ps over all 10,384 ``clk`` sinks (34.4 ps), with every SRAM within 7 ps of
+the registers' mean; at global route 42.7 ps.
