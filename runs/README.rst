@@ -131,3 +131,22 @@ excluded.
      - 0
      - 0 router markers; DRC nothing beyond the 16 stock rules
      - 57,055 placed (136 added and 41 removed by the ECO)
+   * - `grade-t0 <grade-900.rst>`_
+     - 30304fa grade settings, fixed die, first two RTL changes of the grade; stock clock tree
+     - global route
+     - -1.3
+     - not recorded
+     - not recorded
+     - 0
+     - not routed
+     - clk skew 72.9 ps at SS, over the 55 ps limit; stopped
+   * - `grade-900 <grade-900.rst>`_
+     - d35b2a2 (grade RTL of e834c63, clock tree of 1be240d); stages to detailed routing at 7 threads,
+       ECO and finish at 728b4ef
+     - GDS and sign-off (runs/grade-900.rst); release 1.2
+     - +1.0 (global route, SS)
+     - 0
+     - +8.2 (FF, global route)
+     - 0
+     - 0 router violations after detailed routing
+     - 51,679 / 7,249.5 um2 after synthesis (52.01% starting utilization in the fixed die)

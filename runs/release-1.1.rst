@@ -305,3 +305,15 @@ Not checked
   insertion 336.6 to 442.7 ps, skew 106.0 ps (release 1.0: 333.5 to 436.9 ps, 103.4 ps); its static
   drop with 3 mW a macro: 8.71 mV on ``VDD``, as in release 1.0; utilization 54.0% of the core less
   macros and halos (release 1.0: 53.9%). Why the skew grew by 2.6 ps was not traced.
+
+Rebuilt beside the grade
+------------------------
+
+On commit 728b4ef, in a new checkout with an empty build folder, `make signoff-lart` rebuilt release
+1.0 from its commit and release 1.1 from its own (ba287be, whose flow inputs are 3328dc1's) and ended
+`SIGNOFF PASS lart: 30 passed`, with the floorplan check (starting utilization 51.99%), the GDS layer
+check, the scan shift through all nine chains and the four-state check passing. The first try on the
+commit before failed only in the floorplan check, which found no 2_floorplan.odb beside release
+1.1's final database in a fresh build; `make release-1.1` now runs the export's floorplan stage as
+well. `signoff run signoff/lart.toml --release` on that database then ended `SIGNOFF PASS lart: 31
+passed` with nothing pending for lart (setup +28.6 ps, hold +8.2 ps, the same as run release-1.1).

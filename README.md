@@ -7,13 +7,16 @@ threads, and returns an ASCE or a program-interruption code on two result ports.
 a 16-entry micro-ALB in flops and a 512-entry, four-way main ALB in nine 128x64 SRAM macros, and misses
 are walked through the DUCT, access list, ASTE and authority table over a 128-bit table-fetch port.
 
+The block is one design in two speed grades. `lart` at 800 MHz is release 1.1, frozen and rebuilt
+from its own commit. `lart_900` at 900 MHz is release 1.2: the same function cycle for cycle at
+every port, the same die of 209.628 x 104.760 um and every pin where release 1.1 put it, built by the
+same scripts with the grade's settings (flow/config.mk) from release 1.1's sources and the grade's
+RTL changes (grade/lart_900_rtl.patch), with a clock tree of its own.
+
 ![lart release 1.1 against release 1.0](runs/release-1.1-eco.png)
 
-The picture is the final database of release 1.1 against release 1.0's (`make eco-cells`): the nine
-macros in two rows at the north edge, every cell that release 1.0 placed in grey, and the cells that
-the ECO added in red, drawn at least 1.6 um wide. No cell of release 1.0 moved or changed size. The
-cells by top-level unit are in runs/release-1.1-units.png and the routed layout in
-runs/release-1.1-final.png.
+The picture is release 1.1's final database against release 1.0's (`make eco-cells`). The grade's
+run is recorded in runs/grade-900.rst.
 
 ## Releases
 
@@ -21,15 +24,19 @@ runs/release-1.1-final.png.
 | --- | --- | --- | --- |
 | 1.0 | 46270c9 (flow inputs of 771b07a, plus the run's records) | runs/release.rst | `SIGNOFF PASS`, 29 checks with the release bars |
 | 1.1 | 3328dc1 (flow inputs), plus the run's records | runs/release-1.1.rst | `SIGNOFF PASS`, 31 checks with the release bars, frozen among them |
+| 1.2 (`lart_900`) | not yet released | runs/grade-900.rst | not signed off yet: the grade's run is in its ECO rounds |
 
 Release 1.0 was signed off on the database that run release built from synthesis. Release 1.1 adds
 parity over each main-ALB entry's EAX (review row R5). It was made as a functional ECO on release 1.0's
-routed database, with every cell of release 1.0 kept in place. The frozen design stays as it was:
-rtl/, tb/ and sim/ hold release 1.0's sources, and eco/ holds the release 1.1 changes to them as
-patches that `make eco-source` applies to a copy in build/eco. `make base` rebuilds release 1.0 from
-its own commit under build/base-1.0, and `make patch`, `make eco` and `make finish` turn its final
-database into release 1.1's. signoff/lart.toml freezes ports, clock tree, placement, pins, pin order
-and outline against release 1.0's database, and sign-off's frozen check passed.
+routed database, with every cell of release 1.0 kept in place: rtl/, tb/ and sim/ hold release 1.0's
+sources, and eco/ holds the release 1.1 changes to them as patches that `make eco-source` applies to a
+copy in build/eco. `make release-1.1` exports release 1.1's commit under build/release-1.1 and builds
+it there by its own make, on release 1.0's build (`make base`, an export of commit 46270c9). Release 1.2
+is the 900 MHz grade: grade/ holds its RTL changes to release 1.1's sources, `make grade-source`
+applies them in build/grade-900, and the flow of this commit builds it from synthesis in
+build/flow-900. signoff/lart.toml signs off release 1.1 in its export (frozen against release 1.0), and
+signoff/lart_900.toml signs off the grade, frozen in ports, pins, pin order and outline against
+release 1.1's final database.
 
 ## Targets
 
