@@ -316,4 +316,6 @@ check, the scan shift through all nine chains and the four-state check passing. 
 commit before failed only in the floorplan check, which found no 2_floorplan.odb beside release
 1.1's final database in a fresh build; `make release-1.1` now runs the export's floorplan stage as
 well. `signoff run signoff/lart.toml --release` on that database then ended `SIGNOFF PASS lart: 31
-passed` with nothing pending for lart (setup +28.6 ps, hold +8.2 ps, the same as run release-1.1).
+passed` with nothing pending for lart: setup +28.64 ps and hold +8.19 ps, against +28.62 and +8.28 ps
+in runs/signoff.csv from run release-1.1. The rebuild is not bit-identical to that run; why was not
+traced.
