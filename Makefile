@@ -32,22 +32,24 @@ platform:
 	  --settings "$(PLATFORM_DIR)" --outputs $(PLATFORM_DIR)/manifest.txt \
 	  -- python3 flow/setup_platform.py --out $(PLATFORM_DIR)
 
-# Release 1.1 sources in build/eco. Files whose content is unchanged keep their dates.
+# Release 1.1 sources in build/eco. Files whose content is unchanged keep their dates. Each run
+# patches in a folder of its own, so that two makes side by side do not clash.
 eco-source:
-	@rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new && cp -r rtl tb sim $(ECO_SOURCE).new/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 --fuzz=0 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE).new < $$patch || { echo "eco-source: $$patch does not apply" >&2; exit 1; }; \
-	done
-	@mkdir -p $(ECO_SOURCE) && rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/ && rm -rf $(ECO_SOURCE).new
+	@mkdir -p $(dir $(ECO_SOURCE)) && new=$$(mktemp -d $(ECO_SOURCE).new.XXXXXX) && \
+	cp -r rtl tb sim $$new/ && \
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --quiet --no-backup-if-mismatch -d $$new < $$patch || { echo "eco-source: $$patch does not apply" >&2; rm -rf $$new; exit 1; }; \
+	done && \
+	mkdir -p $(ECO_SOURCE) && rsync -rc --delete $$new/ $(ECO_SOURCE)/ && rm -rf $$new
 	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
 
 # The grade's sources: release 1.1's with the patches of grade/
 grade-source: eco-source
-	@rm -rf $(GRADE_SOURCE).new && cp -r $(ECO_SOURCE) $(GRADE_SOURCE).new
-	@for patch in $(GRADE_PATCHES); do \
-	  patch -p1 --fuzz=0 --quiet --no-backup-if-mismatch -d $(GRADE_SOURCE).new < $$patch || { echo "grade-source: $$patch does not apply" >&2; exit 1; }; \
-	done
-	@mkdir -p $(GRADE_SOURCE) && rsync -rc --delete $(GRADE_SOURCE).new/ $(GRADE_SOURCE)/ && rm -rf $(GRADE_SOURCE).new
+	@new=$$(mktemp -d $(GRADE_SOURCE).new.XXXXXX) && cp -r $(ECO_SOURCE)/. $$new/ && \
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --fuzz=0 --quiet --no-backup-if-mismatch -d $$new < $$patch || { echo "grade-source: $$patch does not apply" >&2; rm -rf $$new; exit 1; }; \
+	done && \
+	mkdir -p $(GRADE_SOURCE) && rsync -rc --delete $$new/ $(GRADE_SOURCE)/ && rm -rf $$new
 	@echo "grade-source: $(words $(GRADE_PATCHES)) patches applied in $(GRADE_SOURCE)"
 
 # The grade's constraints, written from the 800 MHz ones, and their check against the committed copies

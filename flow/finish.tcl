@@ -21,6 +21,21 @@ foreach net {VDD VSS} {
 }
 
 # Database and DEF before any extraction, which drops the router's patches
+# A net that bears an instance's name cannot be written as a flat Verilog netlist, where nets
+# and instances share one name space: sign-off then finds the net without parasitics. The
+# clock gates split by flow/clock_tree.tcl gave their output nets the gate's own name, so
+# such a net takes the suffix _net here. Only the name changes; no wire moves.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} { error "finish: ${name}_net exists already" }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed that shared an instance's name"
+
 write_db $flow/6_final.odb
 write_def $flow/6_final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $flow/6_final.v
