@@ -56,3 +56,44 @@ The macros' clock pins sit in the registers' balance: every SRAM's arrival is wi
 registers' mean at SS after the tree (399.5 to 408.2 ps against 402.3).
 
 With no overflow and setup met at SS with the tree built, detailed routing started from this database.
+
+Detailed routing, ECO and finish
+--------------------------------
+
+====================  ===================================================================================
+stage                 figures
+====================  ===================================================================================
+detailed routing      0 violations after the last iteration (4,223 s at 7 threads, 11.8 GB); clk over all
+                      sinks 307.6 to 351.3 ps at SS (skew 43.7), 179.6 to 208.6 ps at FF (skew 29.0)
+ECO round 1           starts at setup +0.3 ps, hold +4.1 ps, 9 slew or capacitance misses, 17 ports
+                      buffered far from the pin, 20 slow register clock pins; 591 nets changed, 1,803
+                      router violations left, 23 trunk nets to route again
+ECO round 2           starts at setup +9.2 ps, hold +7.5 ps; 189 nets changed, 0 router violations, 3
+                      trunk nets to route again
+ECO round 3           starts at setup +8.4 ps, hold +8.2 ps, 0 slew or capacitance misses, 8 slow register
+                      clock pins; 116 nets changed, 0 router violations; ends at setup +7.4 ps, hold +8.2 ps
+                      (5,396 s for the three rounds)
+finish                SS setup +7.4 ps, hold +22.6 ps; FF setup +206.8 ps, hold +8.2 ps; clk skew at SS
+                      78.6 ps (307.6 to 386.3), at FF 51.4 ps; every SRAM 7 to 12 ps ahead of the registers'
+                      mean at SS
+====================  ===================================================================================
+
+The clock skew at SS was 43.7 ps after detailed routing and 78.6 ps on the final database. A probe on
+the final database (the arrivals of flow/clock_report.tcl, listed for every ``clk`` register clock pin
+later than the routed maximum of 351.3 ps) found 19 such pins, 352.1 to 386.3 ps, and all 19 behind a
+clock buffer that the ECO's slow-clock-pin repair put in front of a single register (flow/eco.tcl,
+``clock_pin_buffer_*`` on nets ``clock_pin_net_*``): 15 of ``u_alb.entry_older``, the two stages of
+the core reset synchronizer, ``u_alb.w_key[10]`` and ``u_alb.w_valid_bits[1]``. That repair answers
+sign-off's slew limit at register clock pins and adds about 35 ps to each pin it serves; the earliest
+sink did not move. The tree itself meets the 55 ps limit; the repair, as written, breaks it. The cause
+to fix is in the ECO: a slow clock pin should be mended without a series buffer (a stronger leaf
+driver, or the register moved onto a branch balanced with its group), or the tree should not leave
+``u_alb.entry_older``'s registers so far from their leaf drivers. That takes a new ECO of about 90
+minutes and was not run.
+
+The first sign-off run on the finished database failed its parasitics check: 158 of 57,096 nets had
+no or partial parasitics, all of them output nets of clock gates that flow/clock_tree.tcl split by
+region. That script named each copy's output net after the copy itself, and in a flat Verilog netlist
+nets and instances share one name space. The finish stage now renames such nets (159 of them, suffix
+``_net``) before it writes the database, the netlist and the parasitics; no wire moves. The script that
+made the names, flow/clock_tree.tcl, still makes them; changing it reruns the flow from the clock tree.
