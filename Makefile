@@ -19,10 +19,11 @@ CTS_CHAINS := $(REPORTS_DIR)/5_cts_scan_chains.txt
 GRT_DB := $(FLOW_DIR)/6_grt.odb
 ROUTE_DB := $(FLOW_DIR)/6_route.odb
 ECO_DB := $(FLOW_DIR)/6_eco.odb
+ECO_VT_DB := $(FLOW_DIR)/6_eco_vt.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds eco-vt signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
 
 all: place
 
@@ -168,9 +169,15 @@ eco: drt
 	     done; cat $(FLOW_DIR)/6_eco_round.txt'
 
 # Fill, final database, DEF, netlist and GDS
-finish: eco
+# Last setup misses mended by threshold voltage alone, on the ECO's database, with no new routing
+eco-vt: eco
+	@$(STAGE) eco_vt --inputs flow/eco_vt.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) $(ECO_DB) $(RCX_RULES) \
+	  --settings "$(call settings,$(POST_PLACE_VARS) ECO_VT_MARGIN ECO_VT_PATHS ECO_VT_BATCHES ECO_HOLD_MARGIN)" --outputs $(ECO_VT_DB) \
+	  -- env RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/eco_vt.tcl
+
+finish: eco-vt
 	@$(STAGE) finish --inputs flow/finish.tcl flow/split_def_paths.py flow/clock_report.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) \
-	  $(ECO_DB) $(RCX_RULES) $(PLATFORM_DIR)/manifest.txt \
+	  $(ECO_VT_DB) $(RCX_RULES) $(PLATFORM_DIR)/manifest.txt \
 	  --settings "$(call settings,$(POST_PLACE_VARS))" \
 	  --outputs $(FINAL_DB) $(FLOW_DIR)/6_final.def $(FINAL_GDS) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef \
 	  -- env RCX_RULES=$(RCX_RULES) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl
@@ -310,8 +317,10 @@ check-trunk-cases: platform
 
 # Clock-trunk nets whose wires changed since the detailed route, which gave them the trunk
 # rule's double spacing
-trunk-count: finish
-	@$(STAGE) trunk_count --inputs flow/trunk_count.py $(ROUTE_DB) $(FINAL_DB) \
+# (against the Vt stage's database: finish moves no wire but renames nets that bear an
+# instance's name, which the count would take for missing trunks)
+trunk-count: eco-vt
+	@$(STAGE) trunk_count --inputs flow/trunk_count.py $(ROUTE_DB) $(ECO_VT_DB) \
 	  --outputs $(REPORTS_DIR)/trunk_count.txt \
-	  -- openroad -no_init -exit -python flow/trunk_count.py $(ROUTE_DB) $(FINAL_DB) \
+	  -- openroad -no_init -exit -python flow/trunk_count.py $(ROUTE_DB) $(ECO_VT_DB) \
 	       --report $(REPORTS_DIR)/trunk_count.txt

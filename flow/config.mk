@@ -101,6 +101,12 @@ export ECO_REPAIR := 1
 # a few ps worse in the chip's flat timing than alone
 export ECO_SETUP_MARGIN := 5
 export ECO_HOLD_MARGIN := 8
+# Vt-only setup repair after the ECO (flow/eco_vt.tcl): the slack that the routed database must
+# keep on every setup path in the flow's own timing, the most endpoints a batch mends, and the
+# most batches
+export ECO_VT_MARGIN := 20
+export ECO_VT_PATHS := 1000
+export ECO_VT_BATCHES := 3
 # Detailed routes of the ECO, each after freeing the nets at pins that had no access
 export ECO_ROUTE_ATTEMPTS := 6
 # A port whose buffer stands further than this from its pin (um) gets another at the pin

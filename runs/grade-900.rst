@@ -97,3 +97,40 @@ region. That script named each copy's output net after the copy itself, and in a
 nets and instances share one name space. The finish stage now renames such nets (159 of them, suffix
 ``_net``) before it writes the database, the netlist and the parasitics; no wire moves. The script that
 made the names, flow/clock_tree.tcl, still makes them; changing it reruns the flow from the clock tree.
+
+Sign-off of the first finished database, and the Vt stage
+---------------------------------------------------------
+
+With the nets renamed, `make signoff-lart_900` on the finished database ended `SIGNOFF FAIL lart_900`:
+24 checks passed (frozen against release 1.1's ports, pins, pin order and outline among them, and
+equiv, rtl, lvs, drc at the default seed, ir, power, clocks, electrical, routing); slack failed on one
+endpoint, -0.5 ps at SS from ``u_core_reset.second`` (clocked 40 ps late through an ECO clock-pin
+buffer) to ``u_alb.u_walk.slot_state[3][0]``; gatesim failed and bench, coverage and mutants stayed
+open, all on the apb and parity runs of the locked bench, which fail at 1.111 ns on release 1.1's RTL
+as well (signoff/pending, review row G6). Sign-off's figures: hold +6.0 ps, power 62.1 mW on the
+workload, 8,845.1 um2 of cells, 480,360 um of wire. The project's own checks in the same target all
+passed: the floorplan check (19 items, starting utilization 52.01% against the 55% ceiling), the GDS
+layer check, the scan shift through all nine chains and the four-state check. The views check of
+`make views` passed on that database.
+
+The new stage eco-vt (flow/eco_vt.tcl) swaps the first-Vt cells of every path under 20 ps in the
+flow's own timing to their SLVT twins, which changes no wire: 4 endpoints, 35 cells, setup +7.4 to
++23.7 ps in the ECO's view, hold +8.2 ps unchanged. The finish stage on that database reads SS setup
++13.7 ps and FF hold +6.0 ps, and a clk skew of 70.9 ps at SS (374.2 to 445.1 ps) and 47.0 ps at FF.
+These clock figures differ from the first finish's (78.6 ps, 307.6 to 386.3) because that report read
+the split gates' nets without parasitics, for the naming fault above; the tree figures of the earlier
+stages were read the same way and are low by an amount not measured.
+
+Not completed in this session: sign-off on the Vt stage's final database was started and its result
+is not recorded here; an edit of flow/trunk_count.py (an input of the ECO stage) was reverted, but the
+ECO stage had already begun again and removed 6_eco.odb, so `make` reruns the ECO (about 90 minutes)
+before the next finish. `make trunk-count`, `make reports` (its activity run stopped on a Verilator
+internal error, V3Localize, in the locked bench) and `make drc-cover` were not completed on the grade.
+
+Verdict
+-------
+
+The grade is not signed off. Open: setup met in the flow's view but not yet confirmed by sign-off after
+the Vt stage; clk skew 70.9 ps at SS against the 55 ps target, from the ECO's series clock-pin buffers
+and a tree read without the split nets' parasitics; the locked bench's apb and parity runs at 1.111 ns
+(pending, G6); the hand-off reports' activity run; drc-cover and the trunk count on the grade.
