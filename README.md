@@ -16,7 +16,8 @@ RTL changes (grade/lart_900_rtl.patch), with a clock tree of its own.
 ![lart release 1.1 against release 1.0](runs/release-1.1-eco.png)
 
 The picture is release 1.1's final database against release 1.0's (`make eco-cells`). The grade's
-run is recorded in runs/grade-900.rst.
+run is recorded in runs/grade-900.rst, and its routed layout (run grade-900, first finish) is
+runs/grade-900-final.png.
 
 ## Releases
 
@@ -24,7 +25,7 @@ run is recorded in runs/grade-900.rst.
 | --- | --- | --- | --- |
 | 1.0 | 46270c9 (flow inputs of 771b07a, plus the run's records) | runs/release.rst | `SIGNOFF PASS`, 29 checks with the release bars |
 | 1.1 | 3328dc1 (flow inputs), plus the run's records | runs/release-1.1.rst | `SIGNOFF PASS`, 31 checks with the release bars, frozen among them |
-| 1.2 (`lart_900`) | not yet released | runs/grade-900.rst | not signed off yet: the grade's run is in its ECO rounds |
+| 1.2 (`lart_900`) | not released | runs/grade-900.rst | not signed off: `SIGNOFF FAIL lart_900` on the first finished database (24 passed; slack -0.5 ps on one endpoint; the locked bench's apb and parity runs pending); sign-off after the Vt stage not recorded |
 
 Release 1.0 was signed off on the database that run release built from synthesis. Release 1.1 adds
 parity over each main-ALB entry's EAX (review row R5). It was made as a functional ECO on release 1.0's
@@ -72,6 +73,25 @@ The die-area goal is the outline that the synthesized area and the nine macros g
 utilization; closure was done inside it, and release 1.1 keeps it.
 
 ## Status
+
+The 900 MHz grade `lart_900` (release 1.2) is built from synthesis to GDS in build/flow-900 and is not
+signed off (runs/grade-900.rst). Closed for the grade: the lock copy, the feasibility record, the plan
+and review rows G1 to G6 and V1 to V10, the fixed die and pins (sign-off's frozen check against release
+1.1 passed), the RTL changes with the lockstep check, the clock tree from the plan, detailed routing
+with 0 violations, the ECO rounds, the views check. Open for the grade: sign-off after the new Vt stage
+(the first finished database failed slack by 0.5 ps on one endpoint); clk skew 70.9 ps at SS against
+55 ps, caused by the ECO's series clock-pin buffers; the locked bench's apb and parity runs, which fail
+at 1.111 ns on release 1.1's RTL too and stand in signoff/pending (bench, gatesim, coverage, mutants),
+so `signoff run signoff/lart_900.toml --release` cannot pass with nothing pending; `make reports`
+(activity run stops on a Verilator internal error), `make trunk-count` and `make drc-cover` on the
+grade. CI checks the grade's RTL (lock, design, bench, coverage, mutants, with the pending rows), the
+lockstep check and the flow through global placement with `--early`; it leaves routing, the ECO,
+sign-off in full, the views and the reports to `make signoff`, `make views` and `make reports`.
+
+Release 1.1, rebuilt from its commit in a fresh build beside the grade, passed `make signoff-lart`
+and `signoff run signoff/lart.toml --release` (31 checks, nothing pending for lart;
+runs/release-1.1.rst).
+
 
 Closed: the specifications and the review table, the Murphi models, the full-size RTL, the testbench
 (coverage 100% of lines and branches), the proofs of the slow-result reservation, the constraints for
