@@ -47,10 +47,12 @@ proc add_clock_net {name} {
   return $net
 }
 
-# Buffer from net FROM to a new net NAME, at a point in um
+# Buffer NAME from net FROM to a new net NAME_net, at a point in um. A net never takes an
+# instance's name: a flat Verilog netlist has one name space for both, and sign-off then
+# finds such a net without parasitics.
 proc add_clock_buffer {master name from x y} {
   set inst [add_cell $master $name $x $y]
-  set net [add_clock_net $name]
+  set net [add_clock_net ${name}_net]
   [$inst findITerm A] connect $from
   [$inst findITerm Y] connect $net
   return $net
@@ -190,7 +192,8 @@ proc split_gate {gate regions minimum maximum} {
       foreach term {ENA SE} {
         [$inst findITerm $term] connect [[$gate findITerm $term] getNet]
       }
-      [$inst findITerm GCLK] connect [add_clock_net $name]
+      # The net is named apart from its gate, as in add_clock_buffer
+      [$inst findITerm GCLK] connect [add_clock_net ${name}_net]
       foreach pin $pins {
         $pin disconnect
         $pin connect [[$inst findITerm GCLK] getNet]

@@ -22,9 +22,9 @@ foreach net {VDD VSS} {
 
 # Database and DEF before any extraction, which drops the router's patches
 # A net that bears an instance's name cannot be written as a flat Verilog netlist, where nets
-# and instances share one name space: sign-off then finds the net without parasitics. The
-# clock gates split by flow/clock_tree.tcl gave their output nets the gate's own name, so
-# such a net takes the suffix _net here. Only the name changes; no wire moves.
+# and instances share one name space: sign-off then finds the net without parasitics.
+# flow/clock_tree.tcl names its nets apart from its cells, so this finds none unless another
+# step named a net as a cell; such a net takes the suffix _net here, and only the name changes.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
