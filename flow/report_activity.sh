@@ -83,9 +83,12 @@ tracing_off -file "*lart_traced.v" -lines 1-$((ports_end - 1))
 EOF
 
 # Build and run. Low optimization: the netlist's C++ takes several times longer to compile at
-# Verilator's default and the run is short either way.
+# Verilator's default and the run is short either way. Verilator's gate optimization is off
+# (-fno-gate): with it, Verilator 5.046 stops with the same internal error (V3Localize, in a
+# forked block of the bench) on the grade's netlists after placement, though only the design's
+# inner nets are traced; bisection by traced line ranges found no single net that causes it.
 rm -rf "$out/obj"
-timeout 3600 verilator --binary --timing --timescale 1ns/1ps --trace-saif -j "$threads" \
+timeout 3600 verilator --binary --timing --timescale 1ns/1ps --trace-saif -fno-gate -j "$threads" \
   --top-module activity_bench -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --Mdir "$out/obj" -o activity_sim \
   "$out/activity.vlt" "$out/cells.v" sim/ICGx1_ASAP7_75t_L.sv tb/lart_sram_fault_pkg.sv sim/fakeram7_128x64.sv \
