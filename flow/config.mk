@@ -114,8 +114,9 @@ export ECO_PORT_REACH := 20
 # Rounds of repair and route; a buffer placed at a far pin leaves a long new net that only
 # the next round's extraction shows
 export ECO_ROUNDS := 3
-# Register clock pins slower than this at SS (ps) get a clock buffer beside them; sign-off's
-# limit is 60 ps at TT, where these pins read about 10% faster than at SS
+# Register clock pins slower than this at SS (ps) move to a copy of their leaf driver beside
+# them; sign-off's limit is 60 ps at TT, where these pins read about 10% faster than at SS. The
+# buffer is put in series only where the driver is a port or takes a clock trunk.
 export ECO_CLOCK_PIN_SLEW := 50
 export ECO_CLOCK_BUFFER := BUFx4f_ASAP7_75t_L
 export SIGNOFF_CORNER_SETUP := SS

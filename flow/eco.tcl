@@ -58,8 +58,9 @@ foreach term [$block getBTerms] {
 }
 
 # Sign-off judges the slew at register clock pins at TT against a limit well below Liberty's.
-# A register that the tree left on a branch net, far from its driver, misses it, so it gets
-# a clock buffer of its own beside it.
+# A register that the tree left on a branch net, far from its driver, misses it. Such registers
+# move to a copy of their leaf driver placed beside them (see below), so they stay at the
+# tree's depth; a buffer in series would clock them one cell later than their neighbours.
 set slow_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW)} { lappend slow_clock_pins $pin }
@@ -159,21 +160,77 @@ foreach term $far_ports {
 }
 set far_ports {}
 
-# A clock buffer beside each slow register clock pin
-set number 0
+# Slow register clock pins, grouped by the cell that drives their clock net. Each group moves
+# to a copy of that cell (same master, same input nets) placed at the group's centre, so the
+# registers keep the tree's depth and cell: a clock gate is copied with its enables, as
+# flow/clock_tree.tcl splits gates. The copy's input net, most often a clock trunk, gains a pin;
+# its wire goes like any changed net's, and a trunk is then routed again under the trunk rule
+# (trunk_hold). A net driven from a port keeps the old remedy of a buffer in series, which the
+# log names.
+set groups [dict create]
 foreach pin $slow_clock_pins {
   set iterm [sta::sta_to_db_pin $pin]
-  set register [$iterm getInst]
   set clock_net [$iterm getNet]
+  set driver NULL
+  foreach candidate [$clock_net getITerms] {
+    if {[$candidate isOutputSignal]} { set driver $candidate }
+  }
+  dict lappend groups [list $clock_net $driver] $iterm
+}
+set number 0
+dict for {key iterms} $groups {
+  lassign $key clock_net driver
+  set copy_driver [expr {$driver ne "NULL"}]
+  if {$copy_driver} { set source [$driver getInst] }
   set leaf_net [odb::dbNet_create $block clock_pin_net_${round}_$number]
   $leaf_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)] clock_pin_buffer_${round}_$number]
-  $iterm disconnect
-  $iterm connect $leaf_net
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $leaf_net
-  $buffer setLocation {*}[$register getLocation]
-  $buffer setPlacementStatus PLACED
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set loads [llength [lmap iterm [$clock_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+  if {$copy_driver && $loads == [llength $iterms]} {
+    # Every load of the net is slow: the driver itself moves to them, and no cell is added
+    odb::dbNet_destroy $leaf_net
+    set master [$source getMaster]
+    $source setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $source setPlacementStatus PLACED
+    puts [format "eco: all %d register clock pins of %s slow, so %s moves beside them" [llength $iterms] \
+      [$clock_net getName] [$source getName]]
+    continue
+  }
+  if {$copy_driver} {
+    set master [$source getMaster]
+    set copy [odb::dbInst_create $block $master clock_pin_driver_${round}_$number]
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      }
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $leaf_net
+    puts [format "eco: %d register clock pins of %s moved to %s, a copy of %s (%s)" [llength $iterms] \
+      [$clock_net getName] [$copy getName] [$source getName] [$master getName]]
+  } else {
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)] clock_pin_buffer_${round}_$number]
+    [$copy findITerm A] connect $clock_net
+    [$copy findITerm Y] connect $leaf_net
+    puts [format "eco: %d register clock pins of %s behind %s in series: a port drives the net" \
+      [llength $iterms] [$clock_net getName] [$copy getName]]
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  set master [$copy getMaster]
+  $copy setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $copy setPlacementStatus PLACED
   incr number
 }
 set slow_clock_pins {}

@@ -34,6 +34,14 @@ Attempts
      - +1.0 at global route
      - 34.4 after the tree, 42.7 at global route
      - carried on to detailed routing
+   * - run2
+     - every clock-tree net named apart from its cell (``NAME_net``), so that the stages after the
+       tree read the trunk and split-gate nets with their parasitics; the ECO moves slow register
+       clock pins to a copy of their leaf driver instead of a buffer in series (flow/eco.tcl)
+     - see "Run2" below
+     - +8.3 at global route
+     - 34.4 after the tree, 41.5 at global route
+     - carried on to detailed routing
 
 Run1 by stage (commit d35b2a2)
 ------------------------------
