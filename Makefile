@@ -23,7 +23,7 @@ ECO_VT_DB := $(FLOW_DIR)/6_eco_vt.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds eco-vt signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds eco-vt eco-slew signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
 
 all: place
 
@@ -171,16 +171,34 @@ eco: drt
 # Fill, final database, DEF, netlist and GDS
 # Last setup misses mended by threshold voltage alone, on the ECO's database, with no new routing
 eco-vt: eco
-	@$(STAGE) eco_vt --inputs flow/eco_vt.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) $(ECO_DB) $(RCX_RULES) \
+	@$(STAGE) eco_vt --inputs flow/eco_vt.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) $(ECO_DB) $(ECO_SPEF) \
 	  --settings "$(call settings,$(POST_PLACE_VARS) ECO_VT_MARGIN ECO_VT_PATHS ECO_VT_BATCHES ECO_HOLD_MARGIN)" --outputs $(ECO_VT_DB) \
-	  -- env RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/eco_vt.tcl
+	  -- $(OPENROAD) flow/eco_vt.tcl
 
-finish: eco-vt
+# Input pins that stay over their slew limit on a long net: the far loads move to a copy of the
+# driver, in one more ECO round (flow/eco.tcl with flow/eco_slew.tcl as its patch) in a folder of
+# its own, started from the Vt stage's database and the ECO's extraction, which it shares
+ECO_SLEW_DIR := $(FLOW_DIR)/eco_slew
+ECO_SLEW_DB := $(ECO_SLEW_DIR)/6_eco.odb
+eco-slew: eco-vt
+	@$(STAGE) eco_slew --inputs flow/eco.tcl flow/eco_slew.tcl flow/trunk.tcl flow/trunk_count.py flow/clock_report.tcl \
+	  flow/timing.tcl $(LOADER) $(SDC_FUNC) $(ECO_VT_DB) $(ECO_SPEF) $(RCX_RULES) \
+	  --settings "$(call settings,$(ROUTE_VARS) DRT_END_ITER ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ROUTE_ATTEMPTS ECO_PORT_REACH ECO_ROUNDS ECO_CLOCK_PIN_SLEW ECO_CLOCK_BUFFER ECO_SLEW_SHARE)" \
+	  --outputs $(ECO_SLEW_DB) $(ECO_SLEW_DIR)/6_eco.spef \
+	  -- bash -c 'rm -rf $(ECO_SLEW_DIR) && mkdir -p $(ECO_SLEW_DIR)/reports && \
+	     ln -s $(ECO_VT_DB) $(ECO_SLEW_DIR)/6_start.odb && ln -s $(ECO_SPEF) $(ECO_SLEW_DIR)/6_start.spef && \
+	     for round in $$(seq $(ECO_ROUNDS)); do \
+	       env FLOW_DIR=$(ECO_SLEW_DIR) REPORTS_DIR=$(ECO_SLEW_DIR)/reports RCX_RULES=$(RCX_RULES) ECO_ROUND=$$round \
+	         ECO_START=$(ECO_SLEW_DIR)/6_start ECO_PATCH=flow/eco_slew.tcl $(OPENROAD) flow/eco.tcl || exit 1; \
+	       grep -q "^clean" $(ECO_SLEW_DIR)/6_eco_round.txt && break; \
+	     done; cat $(ECO_SLEW_DIR)/6_eco_round.txt'
+
+finish: eco-slew
 	@$(STAGE) finish --inputs flow/finish.tcl flow/split_def_paths.py flow/clock_report.tcl flow/timing.tcl $(LOADER) $(SDC_FUNC) \
-	  $(ECO_VT_DB) $(RCX_RULES) $(PLATFORM_DIR)/manifest.txt \
+	  $(ECO_SLEW_DB) $(RCX_RULES) $(PLATFORM_DIR)/manifest.txt \
 	  --settings "$(call settings,$(POST_PLACE_VARS))" \
 	  --outputs $(FINAL_DB) $(FLOW_DIR)/6_final.def $(FINAL_GDS) $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef \
-	  -- env RCX_RULES=$(RCX_RULES) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl
+	  -- env RCX_RULES=$(RCX_RULES) FINISH_INPUT=$(ECO_SLEW_DB) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl
 
 gds: finish
 
@@ -319,8 +337,8 @@ check-trunk-cases: platform
 # rule's double spacing
 # (against the Vt stage's database: finish moves no wire but renames nets that bear an
 # instance's name, which the count would take for missing trunks)
-trunk-count: eco-vt
-	@$(STAGE) trunk_count --inputs flow/trunk_count.py $(ROUTE_DB) $(ECO_VT_DB) \
+trunk-count: eco-slew
+	@$(STAGE) trunk_count --inputs flow/trunk_count.py $(ROUTE_DB) $(ECO_SLEW_DB) \
 	  --outputs $(REPORTS_DIR)/trunk_count.txt \
-	  -- openroad -no_init -exit -python flow/trunk_count.py $(ROUTE_DB) $(ECO_VT_DB) \
+	  -- openroad -no_init -exit -python flow/trunk_count.py $(ROUTE_DB) $(ECO_SLEW_DB) \
 	       --report $(REPORTS_DIR)/trunk_count.txt

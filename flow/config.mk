@@ -119,6 +119,9 @@ export ECO_ROUNDS := 3
 # buffer is put in series only where the driver is a port or takes a clock trunk.
 export ECO_CLOCK_PIN_SLEW := 50
 export ECO_CLOCK_BUFFER := BUFx4f_ASAP7_75t_L
+# Loads of a net over this share of their slew limit after the ECO move to a copy of the driver
+# (eco-slew stage)
+export ECO_SLEW_SHARE := 0.9
 export SIGNOFF_CORNER_SETUP := SS
 export SIGNOFF_CORNER_HOLD := FF
 PLACE_VARS := SCAN_FLOP PORT_BUFFER PLACE_DENSITY CELL_PAD_SITES MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIGNOFF_CORNER_SETUP \

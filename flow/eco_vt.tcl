@@ -10,11 +10,10 @@ source flow/timing.tcl
 read_corners
 read_db $flow/6_eco.odb
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow/6_eco_vt_in.spef
+# The ECO's own extraction of this database. Extracting here would drop the router's patches
+# from the database in memory, and the database written below would then miss them.
 foreach corner [list $::env(SIGNOFF_CORNER_SETUP) $::env(SIGNOFF_CORNER_HOLD)] {
-  read_spef -corner $corner $flow/6_eco_vt_in.spef
+  read_spef -corner $corner $flow/6_eco.spef
 }
 set ::clock_tree_built 1
 read_flow_sdc
@@ -84,5 +83,4 @@ for {set batch 1} {$batch <= $::env(ECO_VT_BATCHES)} {incr batch} {
     $batch [llength $ends] $margin [dict size $undo] [setup_ps] [hold_ps]]
 }
 puts [format "eco_vt: %d cells on %d paths swapped; ends at setup %.1f ps, hold %.1f ps" $swapped $paths [setup_ps] [hold_ps]]
-file delete $flow/6_eco_vt_in.spef
 write_db $flow/6_eco_vt.odb

@@ -3,7 +3,7 @@ source flow/load.tcl
 source flow/timing.tcl
 source flow/clock_report.tcl
 read_corners
-read_db $flow/6_eco_vt.odb
+read_db $::env(FINISH_INPUT)
 set block [ord::get_db_block]
 
 # Filler in every gap of every row, of each flavour's implant; taps stay where they are.

@@ -135,6 +135,74 @@ ECO stage had already begun again and removed 6_eco.odb, so `make` reruns the EC
 before the next finish. `make trunk-count`, `make reports` (its activity run stopped on a Verilator
 internal error, V3Localize, in the locked bench) and `make drc-cover` were not completed on the grade.
 
+Run2 by stage (commits 4df08fc to 0d72dde)
+------------------------------------------
+
+Run2 repeats run1 from synthesis in a fresh build with two changes, both at the causes that run1
+found. flow/clock_tree.tcl now names each buffer's and split gate's output net ``NAME_net``, apart
+from the cell: in run1 the trunk, tap and split-gate nets bore their cells' names, so every stage
+that read parasitics back by name (detailed routing, the ECO, finish before its rename) timed them
+without their wires, and run1's clock figures after detailed routing were low. The ECO now mends a
+slow register clock pin with a copy of the leaf driver beside the registers, at the tree's depth,
+where run1 put a buffer in series.
+
+====================  ===================================================================================
+stage                 figures
+====================  ===================================================================================
+synthesis to tree     as run1 (the same netlist, placement and tree: clk skew 34.4 ps at SS after the tree)
+global route          SS setup +8.3 ps, TNS 0; hold +21.3 ps at SS, +9.1 ps at FF; clk skew 41.5 ps at SS
+                      (403.6 to 445.1), 37.3 ps at FF; 0 overflow (M2 47.4%, M3 45.4%, M4 36.2% used)
+detailed routing      0 violations (4,548 s at 7 threads, 11.5 GB); SS setup +7.2 ps, FF hold +4.3 ps;
+                      clk skew 36.8 ps at SS (371.4 to 408.2), 31.2 ps at FF, every SRAM -4.9 to +8.7 ps
+                      from the registers' mean at SS, all read with every clock net's parasitics
+ECO round 1           starts at setup +7.2 ps, hold +4.3 ps, 23 slew or capacitance misses, 17 far ports,
+                      23 slow register clock pins (60.9 to 74.8 ps at SS), all on four leaf nets: one
+                      leaf buffer moved beside its 11 registers, three copied beside theirs (BUFx12);
+                      304 nets changed, 672 router violations left, 11 trunk nets to route again
+ECO round 2           starts at setup +16.3 ps, hold +5.7 ps, 0 slow register clock pins; 93 nets changed,
+                      283 router violations left (the router made no progress on them in 10
+                      iterations), 10 trunk nets to route again
+ECO round 3           10 trunk nets routed again under the trunk rule; 0 router violations; ends at setup
+                      +15.9 ps, hold +8.2 ps, with 15 slew or capacitance misses in the flow's own view
+                      (6,777 s for the three rounds, 12.8 GB)
+eco-vt                3 endpoints under 20 ps, 30 cells to SLVT; setup +22.1 ps, hold +8.2 ps
+finish                SS setup +22.1 ps, hold +23.5 ps; FF setup +209.3 ps, hold +8.2 ps; clk skew 31.2 ps
+                      at SS (370.8 to 402.0), 27.8 ps at FF; every SRAM -4.9 to +9.1 ps from the
+                      registers' mean at SS; no net renamed (the tree's names are now apart from its cells)
+trunk count           1,216 trunk nets, all still under the rule: 965 with the same shapes, 248 rewritten
+                      by the router under the rule, 3 with pins changed by the clock-pin copies and routed
+                      under the rule; 0 changed without the rule, 0 closer than the rule's spacing
+                      (`make trunk-count`, build/flow-900/reports/trunk_count.txt)
+====================  ===================================================================================
+
+A first start of this ECO was stopped in round 1 and its result discarded: that version of the
+clock-pin copy refused a driver whose input is a trunk net, which every leaf buffer has (the tree
+stage puts 1,216 nets under the trunk rule), so all 23 pins fell back to series buffers. The copy
+now accepts such a driver, and the trunk net that gains a pin is routed again under the rule.
+
+Sign-off of run2's first finished database (`make signoff-lart_900 SIGNOFF_RECORD=--record` on
+commit 0d72dde's flow) found setup met (slack passed, 42 of 42 items) and the frozen, equiv, lvs,
+clocks, crossings, power and ir checks passing, and failed on three counts, each traced to its cause:
+
+- routing and drc: 14,141 Min_Area markers on M2 and more on M3 to M6 (routing), and 13,816 V1
+  enclosures by M2 (drc), with sign-off's note that no wire has a patch. flow/eco_vt.tcl extracted
+  parasitics in its own session and then wrote its database, and extraction drops the router's
+  patches from the database in memory. The stage now reads the ECO's own extraction of the same
+  database (6_eco.spef) and extracts nothing. Run1's Vt-stage database had the same fault; it was
+  never signed off.
+- electrical: 15 input pins over their 320 ps slew limit at FF (9 at SS, 10 at TT), all loads of one
+  net, ``net16756``: a BUFx24 from placement's repair (``place16757``) driving 63 AO21 inputs over
+  about 30 x 25 um on 203 um of wire. The driver's own slew is 31.7 ps and its far loads read
+  352 ps: the loss is in the wire, which repair_design, judging by its own estimate, does not see
+  (three ECO rounds left the 15 in place). The new stage eco-slew (flow/eco_slew.tcl, one more ECO
+  round in build/flow-900/eco_slew with this script as its patch) moves the loads over 90% of their
+  limit to a copy of the driver placed at their centre: 25 of the 63.
+- gatesim, bench, coverage and mutants stay open on the locked bench's apb and parity runs, as listed
+  in signoff/pending (review row G6).
+
+The views check of `make views` passed on that database (build/flow-900/reports/views_check.txt).
+
+
 Verdict
 -------
 
