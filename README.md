@@ -75,17 +75,21 @@ utilization; closure was done inside it, and release 1.1 keeps it.
 ## Status
 
 The 900 MHz grade `lart_900` (release 1.2) is built from synthesis to GDS in build/flow-900 and is not
-signed off (runs/grade-900.rst). Closed for the grade: the lock copy, the feasibility record, the plan
-and review rows G1 to G6 and V1 to V10, the fixed die and pins (sign-off's frozen check against release
-1.1 passed), the RTL changes with the lockstep check, the clock tree from the plan, detailed routing
-with 0 violations, the ECO rounds, the views check. Open for the grade: sign-off after the new Vt stage
-(the first finished database failed slack by 0.5 ps on one endpoint); clk skew 70.9 ps at SS against
-55 ps, caused by the ECO's series clock-pin buffers; the locked bench's apb and parity runs, which fail
-at 1.111 ns on release 1.1's RTL too and stand in signoff/pending (bench, gatesim, coverage, mutants),
-so `signoff run signoff/lart_900.toml --release` cannot pass with nothing pending; `make reports`
-(activity run stops on a Verilator internal error), `make trunk-count` and `make drc-cover` on the
-grade. CI checks the grade's RTL (lock, design, bench, coverage, mutants, with the pending rows), the
-lockstep check and the flow through global placement with `--early`; it leaves routing, the ECO,
+signed off yet (runs/grade-900.rst, run2). Closed for the grade: the lock copy, the feasibility record,
+the plan and review rows G1 to G6 and V1 to V10, the fixed die and pins (sign-off's frozen check
+against release 1.1 passed), the RTL changes with the lockstep check, the clock tree from the plan,
+detailed routing with 0 violations, the ECO rounds, and setup at sign-off (run2's first finished
+database passed slack). The clk skew of run2's finished database is 31.2 ps at SS (370.8 to
+402.0 ps) against the 55 ps limit, after the clock tree's nets were named apart from their cells and
+the ECO stopped putting slow register clock pins behind series buffers. `make trunk-count` gives 0
+trunk wires changed without the rule. Open for the grade: sign-off on the database of the new
+eco-slew stage (run2's first finished database failed routing and drc on wire patches that the Vt
+stage dropped, now fixed, and electrical on one long net's far loads, which eco-slew splits off); the
+locked bench's apb and parity runs, which fail at 1.111 ns on release 1.1's RTL too and stand in
+signoff/pending (bench, gatesim, coverage, mutants), so `signoff run signoff/lart_900.toml --release`
+cannot pass with nothing pending; the hand-off reports and `make drc-cover` on the grade's final
+database. CI checks the grade's RTL (lock, design, bench, coverage, mutants, with the pending rows),
+the lockstep check and the flow through global placement with `--early`; it leaves routing, the ECO,
 sign-off in full, the views and the reports to `make signoff`, `make views` and `make reports`.
 
 Release 1.1, rebuilt from its commit in a fresh build beside the grade, passed `make signoff-lart`
