@@ -169,10 +169,8 @@ eco-vt                3 endpoints under 20 ps, 30 cells to SLVT; setup +22.1 ps,
 finish                SS setup +22.1 ps, hold +23.5 ps; FF setup +209.3 ps, hold +8.2 ps; clk skew 31.2 ps
                       at SS (370.8 to 402.0), 27.8 ps at FF; every SRAM -4.9 to +9.1 ps from the
                       registers' mean at SS; no net renamed (the tree's names are now apart from its cells)
-trunk count           1,216 trunk nets, all still under the rule: 965 with the same shapes, 248 rewritten
-                      by the router under the rule, 3 with pins changed by the clock-pin copies and routed
-                      under the rule; 0 changed without the rule, 0 closer than the rule's spacing
-                      (`make trunk-count`, build/flow-900/reports/trunk_count.txt)
+trunk count           against the Vt stage's database, which had lost its patches (see below): 1,216
+                      trunk nets under the rule, 0 changed without it, 0 closer than its spacing
 ====================  ===================================================================================
 
 A first start of this ECO was stopped in round 1 and its result discarded: that version of the
@@ -201,6 +199,25 @@ clocks, crossings, power and ir checks passing, and failed on three counts, each
   in signoff/pending (review row G6).
 
 The views check of `make views` passed on that database (build/flow-900/reports/views_check.txt).
+
+eco-slew and the second finish
+------------------------------
+
+====================  ===================================================================================
+stage                 figures
+====================  ===================================================================================
+eco-slew round 1      starts at setup +22.1 ps, hold +8.2 ps, 15 slew misses; 25 of the 63 loads of
+                      ``net16756`` to ``slew_driver_0`` (BUFx24); 40 nets changed, 0 router violations,
+                      0 slew or capacitance misses, 2 trunk nets with a wire too close to route again
+eco-slew rounds 2, 3  2 and then 1 trunk nets routed again under the rule; clean after round 3, setup
+                      +22.1 ps, hold +8.2 ps (4,654 s for the stage at 7 threads, 12.6 GB)
+finish                SS setup +22.1 ps, hold +23.5 ps; FF setup +209.3 ps, hold +8.2 ps; clk skew 31.2 ps
+                      at SS (370.8 to 402.0 ps), 27.8 ps at FF; no net renamed
+trunk count           against the eco-slew database: 1,216 trunk nets under the rule, 1,199 with the wire
+                      that detailed routing left, 17 routed again under the rule (3 of them for pins that
+                      the clock-pin copies changed); 0 changed without the rule, 0 closer than the
+                      rule's spacing
+====================  ===================================================================================
 
 
 Verdict
