@@ -743,4 +743,9 @@ clock pins hang on the trunk through buffers of their own, and balance buffers (
 region's gated and free branches to the same mean arrival. The tree builder then builds only below
 the listed tap and gate nets. No group is placed early or late on purpose. After the tree, the SS
 arrivals span 387.4 to 421.7 ps over all 10,384 ``clk`` sinks (34.4 ps), with every SRAM within 7 ps of
-the registers' mean; at global route 42.7 ps.
+the registers' mean; at global route 42.7 ps. Each buffer and split gate of the tree drives a net named
+``NAME_net``, apart from its own name, since a flat netlist has one name space for both and sign-off
+finds a net that bears a cell's name without its parasitics. The ECO mends a register clock pin over
+the slew target with a copy of its leaf driver beside the register, at the tree's depth, not with a
+buffer in series. In run grade-900 (run2) the finished database has 31.2 ps of skew at SS (370.8 to
+402.0 ps) and 27.8 ps at FF, every SRAM within 9.1 ps of the registers' mean at SS.

@@ -150,3 +150,13 @@ excluded.
      - 0
      - 0 router violations after detailed routing
      - 51,679 / 7,249.5 um2 after synthesis (52.01% starting utilization in the fixed die)
+   * - `grade-900 run2 <grade-900.rst>`_
+     - 4df08fc to 86f964d (clock nets named apart from their cells, clock-pin copies in the ECO, the Vt
+       stage on the ECO's extraction, the eco-slew stage); 7 threads, fresh build
+     - GDS and sign-off (runs/grade-900.rst)
+     - +8.3 (global route, SS); +22.1 on the final database
+     - 0
+     - +9.1 (FF, global route); +8.2 final
+     - 0
+     - 0 router violations after detailed routing and after each ECO stage
+     - 51,679 / 7,249.5 um2 after synthesis; clk skew 31.2 ps at SS on the final database
