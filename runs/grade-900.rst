@@ -220,10 +220,44 @@ trunk count           against the eco-slew database: 1,216 trunk nets under the 
 ====================  ===================================================================================
 
 
+Sign-off of run2's final database
+---------------------------------
+
+`make signoff-lart_900 SIGNOFF_RECORD=--record` on the eco-slew database (commit 86f964d's flow) ended
+``SIGNOFF OPEN lart_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim``, with no
+check failed. The four open checks are the locked bench's apb and parity runs at 1.111 ns (RTL and
+both netlists), which fail on release 1.1's RTL as well and are listed in signoff/pending (review row
+G6); coverage and mutants run only when every bench run passes. Sign-off's figures::
+
+    setup/func/SS    +22.1 ps  u_req.u_ualb.hit_vector[23] to u_alb.g_entry[5].u_gate.u_icg/ENA
+    hold/func/FF     +8.2 ps   u_alb.w_result_word[112] to u_alb.w_result_word[202]/SI
+    hold/func/SS     +23.5 ps
+    setup/shift/SS   +826.3 ps
+    electrical       13 of 13 items passed
+    routing          0 violations, 0 shorts, 0 opens of 57,128 signal nets
+    drc              3 of 3 items passed at the default seed (26,704 markers in 15 stock rules)
+    ir               VDD 1.398 % (9.79 mV), VSS 1.613 % (11.3 mV), 3.375 mW a macro
+    power            62.03 mW on the workload at TT, clk at 1.111 ns
+    size             51,670 cells after synthesis; 48,038 logic cells, 10,429 registers
+    clocks           16 of 16 items passed; worst register clock-pin slew 42.2 ps at TT
+    frozen           4 of 4 items passed (ports, pins, pin order and outline of release 1.1)
+
+The project's own checks in the same target passed: the floorplan check (19 items; starting
+utilization 52.01% against the 55% ceiling; SLVT 10.3% of the final cells), the GDS layer check, the
+scan shift through all nine chains (3,900 shift cycles) and the four-state check. `make views` on the
+same database passed its check (56 items, 0 failed). `make reports` (the activity run built with
+-fno-gate) gives the clock report's figure: ``clk over all 10385 sinks, registers and macros: 370.8 to
+402.0 ps, skew 31.2 ps, within the 55 ps limit at SS``; port budgets at SS: requests in +25.4 ps,
+AR writes +51.6 ps, results out +64.6 ps, table fetch in +41.1 ps (``tf_rsp_id[0]``; G5 expected
+about -79 ps on release 1.1), table fetch out +118.5 ps; utilization 54.00% of the core less macros
+and halos; IR on the workload's activity VDD 1.40%, VSS 1.61%. The picture of the final database is
+runs/grade-900-final.png, and its cells by unit runs/grade-900-units.png.
+
 Verdict
 -------
 
-The grade is not signed off. Open: setup met in the flow's view but not yet confirmed by sign-off after
-the Vt stage; clk skew 70.9 ps at SS against the 55 ps target, from the ECO's series clock-pin buffers
-and a tree read without the split nets' parasitics; the locked bench's apb and parity runs at 1.111 ns
-(pending, G6); the hand-off reports' activity run; drc-cover and the trunk count on the grade.
+Every physical and timing check of sign-off passes on run2's final database at 900 MHz, with the clk
+skew at 31.2 ps against 55 ps and the trunk count at 0. The grade is not signed off: sign-off ends
+OPEN, not PASS, on the four checks that rest on the locked bench's apb and parity runs, which no
+grade that is release 1.1 cycle for cycle at its ports can pass at 1.111 ns (signoff/pending, G6).
+`signoff run signoff/lart_900.toml --release` therefore cannot pass with nothing pending.
