@@ -16,8 +16,10 @@ RTL changes (grade/lart_900_rtl.patch), with a clock tree of its own.
 ![lart release 1.1 against release 1.0](runs/release-1.1-eco.png)
 
 The picture is release 1.1's final database against release 1.0's (`make eco-cells`). The grade's
-run is recorded in runs/grade-900.rst, and its routed layout (run grade-900, first finish) is
-runs/grade-900-final.png.
+run is recorded in runs/grade-900.rst; below are its final database's cells by unit (run grade-900,
+run2, `make reports`), and its routed layout is runs/grade-900-final.png.
+
+![lart_900 cells by unit, run grade-900 run2](runs/grade-900-units.png)
 
 ## Releases
 
@@ -25,7 +27,7 @@ runs/grade-900-final.png.
 | --- | --- | --- | --- |
 | 1.0 | 46270c9 (flow inputs of 771b07a, plus the run's records) | runs/release.rst | `SIGNOFF PASS`, 29 checks with the release bars |
 | 1.1 | 3328dc1 (flow inputs), plus the run's records | runs/release-1.1.rst | `SIGNOFF PASS`, 31 checks with the release bars, frozen among them |
-| 1.2 (`lart_900`) | not released | runs/grade-900.rst | not signed off: `SIGNOFF FAIL lart_900` on the first finished database (24 passed; slack -0.5 ps on one endpoint; the locked bench's apb and parity runs pending); sign-off after the Vt stage not recorded |
+| 1.2 (`lart_900`) | not released | runs/grade-900.rst (run2, flow of 86f964d) | not signed off: `SIGNOFF OPEN lart_900`, 25 passed and no check failed; open only the locked bench's apb and parity runs (bench, coverage, mutants, gatesim), listed in signoff/pending, so `--release` cannot pass |
 
 Release 1.0 was signed off on the database that run release built from synthesis. Release 1.1 adds
 parity over each main-ALB entry's EAX (review row R5). It was made as a functional ECO on release 1.0's
@@ -41,60 +43,65 @@ release 1.1's final database.
 
 ## Targets
 
-Release 1.1's figures come from run release-1.1 (runs/release-1.1.rst): a fresh clone with an empty
-build folder and eight threads, which rebuilt release 1.0 from its commit, patched it and signed it
-off. Release 1.0's come from run release (runs/release.rst). signoff/pending is empty. Every path
-through an SRAM rests on its typical-only Liberty with a 10% derate.
+The grade's figures come from run grade-900, run2 (runs/grade-900.rst): the flow of commit 86f964d
+in a fresh build folder at seven threads, signed off by `make signoff-lart_900` (sign-off OPEN, no
+check failed; the limits at 1.111 ns). Release 1.1's figures come from run release-1.1
+(runs/release-1.1.rst): a fresh clone with an empty build folder and eight threads, which rebuilt
+release 1.0 from its commit, patched it and signed it off. Release 1.0's come from run release
+(runs/release.rst). signoff/pending holds only the grade's rows of the locked bench's apb and parity
+runs. Every path through an SRAM rests on its typical-only Liberty with a 10% derate.
 
-| target | limit | release 1.1 | release 1.0 | from |
-| --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 800 MHz, 5% OCV, 40 ps uncertainty | slack >= 0 | +28.6 ps (apb_purge into an event counter) | +30.7 ps | sign-off slack |
-| hold at SS and FF | slack >= 0, about 5 ps left at FF | +8.3 ps at FF, +23.2 ps at SS, both modes | +6.4 ps at FF, +22.8 ps at SS | sign-off slack |
-| scan shift mode, every corner | slack >= 0 | setup +913.5 ps at SS, hold +8.3 ps at FF | setup +913.5 ps, hold +6.4 ps | sign-off slack |
-| routed without violations | none | 0 router markers after both ECO rounds; sign-off routing passed | 0 router markers | sign-off routing |
-| DRC and LVS | no class beyond a stock block's | LVS passed; nothing beyond the 16 stock rules in any window drawn: 26,377 markers in them at the default seed, and 18 seeds that drew 192 of the 231 windows all passed | LVS passed; nothing beyond the 16 stock rules (26,321 markers in them, 47 of 231 windows) | sign-off drc and lvs, `make drc-cover` |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 misses | 0 misses | sign-off electrical |
-| register clock-pin slew at TT | at most 60 ps | 41.4 ps worst | 41.4 ps | sign-off clocks |
-| die area (goal) | at most 22,100 um2 | 21,961 um2 (209.628 x 104.760 um), the same outline | 21,961 um2 | sign-off goals, frozen outline |
-| micro-ALB hit latency (goal) | at most 5 cycles | 4 | 4 | sign-off bench and goals |
-| main-ALB hit latency (goal) | at most 8 cycles | 7 | 7 | sign-off bench and goals |
-| micro-ALB throughput | 2 per cycle | 2 | 2 | sign-off bench |
-| main-ALB throughput | 1 per cycle | 1 | 1 | sign-off bench |
-| instances | about 48,000 (ceiling 96,000) | 51,572 after synthesis, 57,055 placed (136 added by the ECO, 41 removed) | 51,593 after synthesis, 56,960 placed | sign-off size |
-| utilization | starting 52% | 54.0% of the core less macros and halos | 53.9% of the core less macros and halos | `make reports` |
-| SLVT share | at most 32% | 9.9% of the final cells | 9.9% of the final cells | floorplan check |
-| outline | 2:1, long edge south | 209.628 x 104.760 um, unchanged | 209.628 x 104.760 um | floorplan check, frozen outline |
-| grid on M6 and M7 | at most 25% of tracks | 12.6% and 13.0% | 12.6% and 13.0% | floorplan check |
-| no shape above M7 in the GDS | none | none | none | GDS layer check |
-| static IR drop | at most 3% per rail | 1.44% on VSS (10.1 mV), 1.25% on VDD (8.7 mV), with 3 mW a macro | 1.44% on VSS, 1.25% on VDD | sign-off ir |
-| power on the workload at TT | none set | 54.6 mW, 47.6 mW of it in the macros | 54.6 mW, 47.6 mW of it in the macros | sign-off power |
+| target | limit | lart_900 (run2) | release 1.1 | release 1.0 | from |
+| --- | --- | --- | --- | --- | --- |
+| setup at SS 0.63 V 100 C, 800 MHz (900 MHz for the grade), 5% OCV, 40 ps uncertainty | slack >= 0 | +22.1 ps (hit_vector into a clock gate enable) | +28.6 ps (apb_purge into an event counter) | +30.7 ps | sign-off slack |
+| hold at SS and FF | slack >= 0, about 5 ps left at FF | +8.2 ps at FF, +23.5 ps at SS, both modes | +8.3 ps at FF, +23.2 ps at SS, both modes | +6.4 ps at FF, +22.8 ps at SS | sign-off slack |
+| scan shift mode, every corner | slack >= 0 | setup +826.3 ps at SS, hold +8.2 ps at FF | setup +913.5 ps at SS, hold +8.3 ps at FF | setup +913.5 ps, hold +6.4 ps | sign-off slack |
+| routed without violations | none | 0 router markers after the ECO and eco-slew rounds; sign-off routing passed | 0 router markers after both ECO rounds; sign-off routing passed | 0 router markers | sign-off routing |
+| DRC and LVS | no class beyond a stock block's | LVS passed; nothing beyond the stock rules at the default seed (26,704 markers in 15 of them); `make drc-cover` in runs/grade-900.rst | LVS passed; nothing beyond the 16 stock rules in any window drawn: 26,377 markers in them at the default seed, and 18 seeds that drew 192 of the 231 windows all passed | LVS passed; nothing beyond the 16 stock rules (26,321 markers in them, 47 of 231 windows) | sign-off drc and lvs, `make drc-cover` |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 misses | 0 misses | 0 misses | sign-off electrical |
+| register clock-pin slew at TT | at most 60 ps | 42.2 ps worst | 41.4 ps worst | 41.4 ps | sign-off clocks |
+| die area (goal) | at most 22,100 um2 | 21,961 um2, release 1.1's outline (frozen check passed) | 21,961 um2 (209.628 x 104.760 um), the same outline | 21,961 um2 | sign-off goals, frozen outline |
+| micro-ALB hit latency (goal) | at most 5 cycles | 4 | 4 | 4 | sign-off bench and goals |
+| main-ALB hit latency (goal) | at most 8 cycles | 7 | 7 | 7 | sign-off bench and goals |
+| micro-ALB throughput | 2 per cycle | 2 | 2 | 2 | sign-off bench |
+| main-ALB throughput | 1 per cycle | 1 | 1 | 1 | sign-off bench |
+| instances | about 48,000 (ceiling 96,000) | 51,670 after synthesis, 57,041 placed | 51,572 after synthesis, 57,055 placed (136 added by the ECO, 41 removed) | 51,593 after synthesis, 56,960 placed | sign-off size |
+| utilization | starting 52% | 54.0% of the core less macros and halos (52.01% at the start, ceiling 55%) | 54.0% of the core less macros and halos | 53.9% of the core less macros and halos | `make reports` |
+| SLVT share | at most 32% | 10.3% of the final cells | 9.9% of the final cells | 9.9% of the final cells | floorplan check |
+| outline | 2:1, long edge south | 209.628 x 104.760 um, release 1.1's | 209.628 x 104.760 um, unchanged | 209.628 x 104.760 um | floorplan check, frozen outline |
+| grid on M6 and M7 | at most 25% of tracks | 12.6% and 13.0% | 12.6% and 13.0% | 12.6% and 13.0% | floorplan check |
+| no shape above M7 in the GDS | none | none | none | none | GDS layer check |
+| static IR drop | at most 3% per rail | 1.61% on VSS (11.3 mV), 1.40% on VDD (9.8 mV), with 3.375 mW a macro | 1.44% on VSS (10.1 mV), 1.25% on VDD (8.7 mV), with 3 mW a macro | 1.44% on VSS, 1.25% on VDD | sign-off ir |
+| power on the workload at TT | none set | 62.0 mW at 900 MHz | 54.6 mW, 47.6 mW of it in the macros | 54.6 mW, 47.6 mW of it in the macros | sign-off power |
+| clk skew at SS (grade) | at most 55 ps, all clk sinks | 31.2 ps (370.8 to 402.0 ps) | 106.0 ps (336.6 to 442.7 ps) | 103 ps | `make reports` clock report |
 
 The die-area goal is the outline that the synthesized area and the nine macros give at the starting
 utilization; closure was done inside it, and release 1.1 keeps it.
 
 ## Status
 
-The 900 MHz grade `lart_900` (release 1.2) is built from synthesis to GDS in build/flow-900 and is not
-signed off yet (runs/grade-900.rst, run2). Closed for the grade: the lock copy, the feasibility record,
-the plan and review rows G1 to G6 and V1 to V10, the fixed die and pins (sign-off's frozen check
-against release 1.1 passed), the RTL changes with the lockstep check, the clock tree from the plan,
-detailed routing with 0 violations, the ECO rounds, and setup at sign-off (run2's first finished
-database passed slack). The clk skew of run2's finished database is 31.2 ps at SS (370.8 to
-402.0 ps) against the 55 ps limit, after the clock tree's nets were named apart from their cells and
-the ECO stopped putting slow register clock pins behind series buffers. `make trunk-count` gives 0
-trunk wires changed without the rule. Open for the grade: sign-off on the database of the new
-eco-slew stage (run2's first finished database failed routing and drc on wire patches that the Vt
-stage dropped, now fixed, and electrical on one long net's far loads, which eco-slew splits off); the
-locked bench's apb and parity runs, which fail at 1.111 ns on release 1.1's RTL too and stand in
-signoff/pending (bench, gatesim, coverage, mutants), so `signoff run signoff/lart_900.toml --release`
-cannot pass with nothing pending; the hand-off reports and `make drc-cover` on the grade's final
-database. CI checks the grade's RTL (lock, design, bench, coverage, mutants, with the pending rows),
-the lockstep check and the flow through global placement with `--early`; it leaves routing, the ECO,
-sign-off in full, the views and the reports to `make signoff`, `make views` and `make reports`.
+The 900 MHz grade `lart_900` (release 1.2) is built from synthesis to GDS in build/flow-900 (run
+grade-900, run2) and is not signed off: `make signoff-lart_900` ends `SIGNOFF OPEN lart_900` with 25
+checks passed and none failed. Closed for the grade: the lock copy, the feasibility record, the plan
+and review rows G1 to G6 and V1 to V10, the fixed die and pins (frozen against release 1.1), the RTL
+changes with the lockstep check, the clock tree from the plan (31.2 ps of clk skew at SS against
+55 ps, by the clock report of `make reports`), detailed routing and every ECO stage with 0 router
+violations, setup (+22.1 ps) and hold (+8.2 ps) at sign-off, electrical, routing, drc at the default
+seed, lvs, ir, power, equiv and rtl, the project's own checks (floorplan, GDS layers, scan shift,
+four-state), `make trunk-count` (0 trunk wires changed without the rule), `make views` (check
+passed, LEF pins equal to release 1.1's) and `make reports`. Open for the grade: the locked bench's
+apb and parity runs, which fail at 1.111 ns on release 1.1's RTL too and stand in signoff/pending
+(bench, gatesim, coverage, mutants; review row G6), so `signoff run signoff/lart_900.toml --release`
+cannot pass with nothing pending and release 1.2 is not made; `make drc-cover` on the grade's final
+database (runs/grade-900.rst gives its state). CI checks the grade's RTL (lock, design, bench,
+coverage, mutants, with the pending rows), the lockstep check and the flow through global placement
+with `--early`; it leaves routing, the ECO stages, sign-off in full, the views and the reports to
+`make signoff`, `make views` and `make reports`.
 
 Release 1.1, rebuilt from its commit in a fresh build beside the grade, passed `make signoff-lart`
-and `signoff run signoff/lart.toml --release` (31 checks, nothing pending for lart;
-runs/release-1.1.rst).
+(`SIGNOFF PASS lart`, 30 checks, and its own checks) and `signoff run signoff/lart.toml --release`
+in its export (`SIGNOFF PASS lart`, 30 passed, nothing pending for lart; the lock check reads N/A
+there, since the export has no lock beside it; runs/release-1.1.rst).
 
 
 Closed: the specifications and the review table, the Murphi models, the full-size RTL, the testbench
@@ -120,6 +127,14 @@ Release 1.1 changes it only through eco/eax_parity_rtl.patch. Sign-off's bench, 
 equivalence and RTL checks passed on the patched RTL and on the final netlist.
 
 Known weaknesses:
+
+- The grade's ECO can still put a buffer in series at a slow register clock pin when a port drives
+  its clock net; in run2 no pin needed it. flow/eco_slew.tcl repeats six lines of flow/eco.tcl's
+  clock-pin copy (the clamped placement of the copy); sharing them would change an input of the ECO
+  stage and rerun it.
+- The hand-off reports' activity run builds the netlist simulation with Verilator's gate
+  optimization off (-fno-gate), since Verilator 5.046 stops in V3Localize on the grade's placed
+  netlists with it; the cause inside Verilator was not found.
 
 - Two mutants in the slow-result reservation of rtl/lart_alb.sv survive sign-off's mutants check,
   which runs only the top-level bench. The main-ALB unit bench (`make unit-lart_alb-mutants`) catches
@@ -178,7 +193,9 @@ Debian's `rumur`, and `make proofs` SymbiYosys (`sby`).
 | `make base` | release 1.0 rebuilt to its final database by its own make, in an export of commit 46270c9 under build/base-1.0 |
 | `make patch` | the functional patch of release 1.1 against release 1.0's final netlist, as odb edits, with the changed scan chain list and the frozen check's exceptions |
 | `make eco`, `make finish` | the patch and repair on release 1.0's final database in rounds, then fill, DEF, netlist and GDS |
-| `make signoff` | release 1.0's base, the patch, the ECO and the finish stage, then `signoff run` in full and the project's own checks (`SIGNOFF_RECORD=--record` renews runs/signoff.csv) |
+| `make signoff` | both grades side by side: release 1.1 rebuilt and signed off in its export (`make signoff-lart`), and the grade built from synthesis through the ECO, eco-vt, eco-slew and finish stages and signed off (`make signoff-lart_900`), each with `signoff run` in full and the project's own checks (`SIGNOFF_RECORD=--record` renews the grade's rows of runs/signoff.csv) |
+| `make eco-vt`, `make eco-slew` | the grade's last repairs on the routed database: Vt swaps on the paths under 20 ps, then one more ECO round that moves the far loads of a net over its slew limit to a copy of the driver |
+| `make trunk-count` | the clock-trunk wires of the grade's last ECO database against its detailed route |
 | `make eco-cells` | the final database's cells against release 1.0's, with the picture that marks the new ones |
 | `make drc-cover` | sign-off's drc on further seeds until their windows cover the die (`DRC_PLAN=N` probes seeds 1 to N first and runs only a covering set) |
 | `make place`, `make scan`, `make cts`, `make grt`, `make route` | the stages from synthesis to detailed routing of a full run, each saving a database under build/flow; release 1.1 uses only synthesis, and CI runs placement |
