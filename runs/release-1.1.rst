@@ -319,3 +319,10 @@ well. `signoff run signoff/lart.toml --release` on that database then ended `SIG
 passed` with nothing pending for lart: setup +28.64 ps and hold +8.19 ps, against +28.62 and +8.28 ps
 in runs/signoff.csv from run release-1.1. The rebuild is not bit-identical to that run; why was not
 traced.
+
+On commit 4df08fc's checkout, in a fresh build folder beside the grade's run2, `make signoff-lart`
+again rebuilt release 1.0 and 1.1 from their commits and ended `SIGNOFF PASS lart: 30 passed`, with
+the project's own checks passing. `signoff run signoff/lart.toml --release`, run in the export
+(build/release-1.1), ended `SIGNOFF PASS lart: 30 passed` with nothing pending: setup +28.57 ps and
+hold +8.28 ps. Its lock check reads N/A there, as the export has no lock folder beside it; the lock
+is compared on the project's own checkout by CI.
