@@ -253,6 +253,17 @@ about -79 ps on release 1.1), table fetch out +118.5 ps; utilization 54.00% of t
 and halos; IR on the workload's activity VDD 1.40%, VSS 1.61%. The picture of the final database is
 runs/grade-900-final.png, and its cells by unit runs/grade-900-units.png.
 
+DRC windows of the grade
+------------------------
+
+`make drc-cover` ran sign-off's drc on run2's final database with release 1.1's eighteen seeds (1, 25,
+16, 6, 18, 20, 8, 23, 28, 3, 5, 30, 33, 7, 10, 11, 17, 21), six at a time at one thread each (28 to 38
+minutes a seed, 2.6 GB). Every seed passed, with no marker beyond the stock rules (25,100 to 27,292
+markers a seed in them). Together they drew 187 of the die's 231 windows (81.0%); release 1.1's
+database gave 192 with the same seeds. The target fails on the 44 undrawn windows, which lie, as for
+release 1.1, in the macro rows, down the east edge and in the west columns
+(build/flow-900/reports/drc_cover.txt). Why sign-off's draw leaves them out was not traced.
+
 Verdict
 -------
 
@@ -260,4 +271,5 @@ Every physical and timing check of sign-off passes on run2's final database at 9
 skew at 31.2 ps against 55 ps and the trunk count at 0. The grade is not signed off: sign-off ends
 OPEN, not PASS, on the four checks that rest on the locked bench's apb and parity runs, which no
 grade that is release 1.1 cycle for cycle at its ports can pass at 1.111 ns (signoff/pending, G6).
-`signoff run signoff/lart_900.toml --release` therefore cannot pass with nothing pending.
+`signoff run signoff/lart_900.toml --release` therefore cannot pass with nothing pending. `make
+drc-cover` passed every seed and still fails on coverage (187 of 231 windows).

@@ -57,7 +57,7 @@ runs. Every path through an SRAM rests on its typical-only Liberty with a 10% de
 | hold at SS and FF | slack >= 0, about 5 ps left at FF | +8.2 ps at FF, +23.5 ps at SS, both modes | +8.3 ps at FF, +23.2 ps at SS, both modes | +6.4 ps at FF, +22.8 ps at SS | sign-off slack |
 | scan shift mode, every corner | slack >= 0 | setup +826.3 ps at SS, hold +8.2 ps at FF | setup +913.5 ps at SS, hold +8.3 ps at FF | setup +913.5 ps, hold +6.4 ps | sign-off slack |
 | routed without violations | none | 0 router markers after the ECO and eco-slew rounds; sign-off routing passed | 0 router markers after both ECO rounds; sign-off routing passed | 0 router markers | sign-off routing |
-| DRC and LVS | no class beyond a stock block's | LVS passed; nothing beyond the stock rules at the default seed (26,704 markers in 15 of them); `make drc-cover` in runs/grade-900.rst | LVS passed; nothing beyond the 16 stock rules in any window drawn: 26,377 markers in them at the default seed, and 18 seeds that drew 192 of the 231 windows all passed | LVS passed; nothing beyond the 16 stock rules (26,321 markers in them, 47 of 231 windows) | sign-off drc and lvs, `make drc-cover` |
+| DRC and LVS | no class beyond a stock block's | LVS passed; nothing beyond the 15 stock rules in any window drawn: 26,704 markers in them at the default seed, and the 18 seeds of release 1.1 drew 187 of the 231 windows and all passed | LVS passed; nothing beyond the 16 stock rules in any window drawn: 26,377 markers in them at the default seed, and 18 seeds that drew 192 of the 231 windows all passed | LVS passed; nothing beyond the 16 stock rules (26,321 markers in them, 47 of 231 windows) | sign-off drc and lvs, `make drc-cover` |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 misses | 0 misses | 0 misses | sign-off electrical |
 | register clock-pin slew at TT | at most 60 ps | 42.2 ps worst | 41.4 ps worst | 41.4 ps | sign-off clocks |
 | die area (goal) | at most 22,100 um2 | 21,961 um2, release 1.1's outline (frozen check passed) | 21,961 um2 (209.628 x 104.760 um), the same outline | 21,961 um2 | sign-off goals, frozen outline |
@@ -93,7 +93,8 @@ passed, LEF pins equal to release 1.1's) and `make reports`. Open for the grade:
 apb and parity runs, which fail at 1.111 ns on release 1.1's RTL too and stand in signoff/pending
 (bench, gatesim, coverage, mutants; review row G6), so `signoff run signoff/lart_900.toml --release`
 cannot pass with nothing pending and release 1.2 is not made; `make drc-cover` on the grade's final
-database (runs/grade-900.rst gives its state). CI checks the grade's RTL (lock, design, bench,
+database, whose 18 seeds all passed but drew 187 of the 231 windows, so the target fails on
+coverage as it does for release 1.1. CI checks the grade's RTL (lock, design, bench,
 coverage, mutants, with the pending rows), the lockstep check and the flow through global placement
 with `--early`; it leaves routing, the ECO stages, sign-off in full, the views and the reports to
 `make signoff`, `make views` and `make reports`.
