@@ -23,7 +23,7 @@ ECO_VT_DB := $(FLOW_DIR)/6_eco_vt.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds eco-vt eco-slew signoff views ci-flow check-floorplan early ci function xcheck scan-sim model clean-flow
+.PHONY: lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 lart-export lart trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds eco-vt eco-slew signoff views ci-flow check-floorplan early ci function units xcheck scan-sim model clean-flow
 
 all: place
 
@@ -88,6 +88,19 @@ release-1.1: base
 	  ln -s $(abspath $(BASE_DIR)) $(RELEASE_DIR)/build/base-1.0 && echo $(RELEASE_COMMIT) > $(RELEASE_DIR)/.commit; \
 	fi
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) finish floorplan
+
+# The 800 MHz grade as built now: release 1.1's flow, from its commit, on this commit's sources,
+# patches, bench and sign-off files, so a functional ECO on release 1.0's final database
+LART_OVERLAY := rtl tb sim eco signoff
+lart-export:
+	@if [ "$$(cat $(LART_DIR)/.commit 2>/dev/null)" != $(RELEASE_COMMIT) ]; then \
+	  rm -rf $(LART_DIR) && mkdir -p $(LART_DIR)/build && git archive $(RELEASE_COMMIT) | tar -x -C $(LART_DIR) && \
+	  ln -s $(abspath $(BASE_DIR)) $(LART_DIR)/build/base-1.0 && echo $(RELEASE_COMMIT) > $(LART_DIR)/.commit; \
+	fi
+	@for dir in $(LART_OVERLAY); do rsync -rc --delete $$dir/ $(LART_DIR)/$$dir/ || exit 1; done
+
+lart: base lart-export
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(LART_DIR) finish floorplan
 
 # Synthesis
 synth: platform grade-source
@@ -228,10 +241,10 @@ SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) -j2 signoff-lart signoff-lart_900
 
-signoff-lart: release-1.1
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) signoff
+signoff-lart: lart
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(LART_DIR) signoff
 
-signoff-lart_900: finish
+signoff-lart_900: finish release-1.1
 	@status=0; \
 	signoff run signoff/lart_900.toml -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/lart_900 || status=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(FINAL_DB) || status=1; \
@@ -277,6 +290,15 @@ lockstep: grade-source
 	bash tests/lockstep/run.sh --out $(LOCKSTEP_DIR)/grade --bench-misses "$(LOCKSTEP_BENCH_MISSES)"
 	bash tests/lockstep/run.sh --out $(LOCKSTEP_DIR)/grade-1250 --clk-period 1.25
 
+# Unit benches of the control side, the top level and the main ALB, on both grades' sources
+UNIT_TREES := $(GRADE_SOURCE) $(ECO_SOURCE)
+units: grade-source
+	@for tree in $(UNIT_TREES); do \
+	  $(MAKE) -f tests/unit/lart_control.mk RTL_DIR=$$tree/rtl && \
+	  $(MAKE) -f tests/unit/lart_top.mk RTL_DIR=$$tree/rtl && \
+	  $(MAKE) -f tests/unit/lart_alb.mk RTL_DIR=$$tree/rtl || exit 1; \
+	done
+
 # Scan shift simulation through every chain of the stitched database
 scan-sim: scan
 	bash tests/scan/run.sh $(SCAN_DB)
@@ -294,6 +316,7 @@ ci:
 	$(MAKE) check-drc-cover-cases
 	$(MAKE) proofs
 	$(MAKE) unit-lart_alb-mutants
+	$(MAKE) units
 	$(MAKE) xcheck
 	$(MAKE) lockstep
 	$(MAKE) ci-flow

@@ -173,8 +173,9 @@ Because the macros have no write mask, a fill is a read-modify-write over two ma
 cycle reads the set's four tag words and its EAX word. The second writes the chosen way's tag and result
 words and the EAX word with that way's field replaced, and sets the valid bit. The other three slots are
 written back exactly as read, and their parity bits stay in their own tag words, so an upset in another
-way's slot is still found at that way's next lookup. The chosen way is a valid
-way with the same key if there is one, else the PLRU victim. The main ALB thus never holds one key twice.
+way's slot is still found at that way's next lookup. The chosen way is a valid way with the same key if
+there is one, else an invalid way, else the PLRU victim. The main ALB thus never holds one key twice, and
+a set holds four keys before it replaces one.
 Lookups yield both cycles.
 
 Because the kit ships only a stub of the macro's Verilog, simulation uses the project's behavioural model
@@ -271,8 +272,9 @@ crossing                           direction    method
 =================================  ===========  ========================================================
 ``CTRL`` ``UALB_EN``, ``ALB_EN``   pclk to clk  quasi-static, through a two-flop ``lart_sync``, and a
                                                 change after the synchronizer is a purge
-APB purge command                  pclk to clk  toggle through a two-flop synchronizer, edge detected
-                                                into one ``purge`` cycle
+APB purge command                  pclk to clk  toggle through a two-flop synchronizer beside the APB
+                                                reset's mark, edge detected into one ``purge`` cycle
+                                                while the mark is low
 counter snapshot request           pclk to clk  request toggle through a two-flop synchronizer, with
                                                 ``snapshot_select`` held stable until acknowledged
 counter snapshot data              clk to pclk  acknowledge toggle through a two-flop synchronizer, with
@@ -285,7 +287,11 @@ parity sticky bit                  clk to pclk  two-flop synchronizer, for ``STA
 
 A reset of either domain alone must leave no toggle handshake half done, and a snapshot pending when the
 core domain enters reset must not leave the APB access waiting for an acknowledge that cannot come.
-``lart_cdc`` reports that case to ``lart_apb`` through ``snapshot_error``. In the SDC each crossing path
+``lart_cdc`` reports that case to ``lart_apb`` through ``snapshot_error``. An APB reset must not
+replay a finished purge command either, so ``lart_apb`` clears the purge toggle only one ``pclk`` edge
+after its registered reset mark has risen, and no write flips the toggle before the edge after the mark
+falls. The mark crosses in the toggle's synchronizer, and the core domain takes no change of the toggle
+for a command while it sees the mark. In the SDC each crossing path
 is bounded with ``set_max_delay`` and only its hold check is removed, with the reason above it. No clock
 group or full false path cuts a crossing.
 

@@ -41,6 +41,7 @@ BASE_FLOW := $(abspath $(BASE_DIR))/build/flow
 RELEASE_COMMIT := ba287bed88d08b1b4c2d6a98a36db23defb5566c
 RELEASE_DIR := build/release-1.1
 RELEASE_FLOW := $(abspath $(RELEASE_DIR))/build/flow
+LART_DIR := build/lart-800
 
 # Synthesis
 export RTL_FILES := $(addprefix $(GRADE_SOURCE)/,rtl/lart_pkg.sv $(filter-out rtl/lart_pkg.sv,$(sort $(wildcard rtl/*.sv))))

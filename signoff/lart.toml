@@ -3,10 +3,10 @@ design = "eco/design.json"
 # A flat 52,000-cell block with nine macros: the tools' time-outs are doubled
 patience = 2
 
-# Release 1.1's flow folder and release 1.0's, which make release-1.1 and make base rebuild
-# from their own commits
+# The 800 MHz grade's flow folder, which make lart builds by release 1.1's make, and release
+# 1.0's, which make base rebuilds from its own commit
 [vars]
-flow = "build/release-1.1/build/flow"
+flow = "build/lart-800/build/flow"
 base = "build/base-1.0/build/flow"
 
 [[mode]]
@@ -27,13 +27,13 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
-# Release 1.1 is a functional ECO on release 1.0's final database. The cells that the patch
+# The 800 MHz grade is a functional ECO on release 1.0's final database. The cells that the patch
 # removes and the registers that it adds are listed in signoff/lart_frozen.toml, which make
 # patch writes.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the EAX parity of release 1.1 adds four tag-word registers to the clock tree, and the gates that drove only the four rewired parity-error nets and the tag words' unused bit 62 are swept"
+reason = "the EAX parity adds four tag-word registers to the clock tree, and the gates that drove only the four rewired parity-error nets and the tag words' unused bit 62 are swept; the APB reset's mark adds one pclk register and two synchronizer registers"
 
 # The ECO's own targets: no cell of release 1.0 moves or changes size
 [[goal]]

@@ -35,8 +35,8 @@ reason = "in scan mode the synchronizers are bypassed and the tester drives the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_enable", "purge_toggle", "snapshot_request_toggle", "snapshot_select", "u_cdc.ack", "u_core_reset.second", "parity_sticky"]
-reason = "two-flop lart_sync: quasi-static ALB enables, purge and snapshot toggles, snapshot select held from one pclk cycle before its request until the acknowledge, core reset status, sticky parity bit"
+from = ["apb_enable", "purge_toggle", "apb_reset_mark", "snapshot_request_toggle", "snapshot_select", "u_cdc.ack", "u_core_reset.second", "parity_sticky"]
+reason = "two-flop lart_sync: quasi-static ALB enables, purge and snapshot toggles, the APB reset's mark beside the purge toggle (the two never change at the same pclk edge), snapshot select held from one pclk cycle before its request until the acknowledge, core reset status, sticky parity bit"
 
 [[crossing]]
 scheme = "qualified"

@@ -403,6 +403,21 @@ module lart_alb_tb;
     expect_fetches(expected, what);
   endtask
 
+  // One request of a stored key: a main-ALB hit, no walk and no fetch
+  task automatic hit_and_check(walk_case_t c, int tag, string what);
+    int starts;
+    int hits;
+    starts = walk_starts;
+    hits = alb_hits;
+    fetch_log.delete();
+    present(context_of(c, tag, 1'b1));
+    expect_success(tag, c);
+    settle(12);
+    check(walk_starts == starts && fetch_log.size() == 0,
+          $sformatf("%s walked again instead of a main-ALB hit (%0d fetches)", what, fetch_log.size()));
+    check(walk_starts != starts || alb_hits == hits + 1, $sformatf("%s: no main-ALB hit", what));
+  endtask
+
   // Random traffic: each thread and list has one access list, and each key a fixed outcome
   localparam int KEYS = 16;
 
@@ -594,6 +609,8 @@ module lart_alb_tb;
     walk_case_t   c;
     walk_case_t   d;
     walk_case_t   cases [6];
+    walk_case_t   set_keys [4];
+    string        key_names [4];
     logic [26:0]  expected [$];
     int           starts;
     int           hits;
@@ -875,7 +892,43 @@ module lart_alb_tb;
       expect_success(70 + n, c);
     end
 
-    // 9. Main ALB switched off: a stored key misses and nothing is installed
+    // 9. Four keys of one set stay resident, with a hit between the third and the fourth fill
+    for (int n = 0; n < 4; n++) begin
+      set_keys[n] = good_case(40 + n);
+      set_keys[n].alen = {9'b0, set_keys[n].thread, set_keys[n].primary_list, 5'd5};
+      build_tables(set_keys[n]);
+      check((set_keys[n].alen[6:0] ^ {set_keys[n].thread, set_keys[n].primary_list, 5'b0}) == 7'd5,
+            $sformatf("key %0d of the four is not in set 5", n));
+      key_names[n] = $sformatf("key %c (thread %0d, P %0d, ALEN %0d)", 8'd65 + 8'(n), set_keys[n].thread,
+                               set_keys[n].primary_list, set_keys[n].alen);
+    end
+
+    // A purge keeps the replacement state, so the second round starts from the one the first left
+    for (int round = 0; round < 2; round++) begin
+      string label;
+      int    tag;
+      label = round == 0 ? "set 5 after a purge" : "set 5 after a second purge";
+      tag = 100 + 10 * round;
+      purge = 1'b1;
+      @(negedge clk);
+      purge = 1'b0;
+
+      for (int n = 0; n < 4; n++) begin
+        if (n == 3) begin
+          hit_and_check(set_keys[1], tag + 4, $sformatf("%s: %s before the fourth fill", label, key_names[1]));
+        end
+        c = set_keys[n];
+        expected = '{ald_address(c), ale_address(c), {c.asteo, 2'b00}, {c.asteo, 2'b01}};
+        walk_and_check(c, tag + n, 1'b0, expected, 1'b1, PIC_NONE,
+                       $sformatf("%s: first walk of %s", label, key_names[n]));
+      end
+
+      for (int n = 0; n < 4; n++) begin
+        hit_and_check(set_keys[n], tag + 5 + n, $sformatf("%s: %s", label, key_names[n]));
+      end
+    end
+
+    // 10. Main ALB switched off: a stored key misses and nothing is installed
     alb_enable = 1'b0;
     purge = 1'b1;
     @(negedge clk);
@@ -888,7 +941,7 @@ module lart_alb_tb;
     check(walk_starts == starts + 1 && ways_holding(c) == 0, "main ALB hit or filled while off");
     alb_enable = 1'b1;
 
-    // 10. Random traffic over four lists, with purges, fetch back-pressure and slow-queue stalls
+    // 11. Random traffic over four lists, with purges, fetch back-pressure and slow-queue stalls
     random_traffic(4000);
 
     settle(10);

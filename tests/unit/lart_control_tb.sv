@@ -119,6 +119,7 @@ module lart_control_tb;
   // Crossings and APB
   logic [1:0]  apb_enable;
   logic        purge_toggle;
+  logic        apb_reset_mark;
   logic        snapshot_request_toggle;
   logic [2:0]  snapshot_select;
   logic        snapshot_ack_toggle;
@@ -142,6 +143,7 @@ module lart_control_tb;
     .snapshot_error          (snapshot_error),
     .apb_enable              (apb_enable),
     .purge_toggle            (purge_toggle),
+    .apb_reset_mark          (apb_reset_mark),
     .core_reset_status       (core_reset_status),
     .parity_sticky_status    (parity_sticky_status),
     .event_read_select       (event_read_select),
@@ -176,6 +178,7 @@ module lart_control_tb;
     .pslverr                 (pslverr),
     .enable                  (apb_enable),
     .purge_toggle            (purge_toggle),
+    .reset_mark              (apb_reset_mark),
     .snapshot_request_toggle (snapshot_request_toggle),
     .snapshot_select         (snapshot_select),
     .snapshot_ack_toggle     (snapshot_ack_toggle),
