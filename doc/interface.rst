@@ -141,7 +141,7 @@ keeps it high with the same address and id until the request is accepted, unless
 walk slot has at most one fetch outstanding, so ``tf_req_id`` is never reused before its response
 arrives. Responses may return in any order and at the earliest at the edge after their request's
 accepting edge. A response whose id has no fetch outstanding is ignored and counted in
-``STRAY_RESPONSES``.
+``STRAY_RESPONSES``. A response at the accepting edge of a request with its id is a stray.
 
 APB (``apb_*``)
 ~~~~~~~~~~~~~~~
@@ -217,7 +217,7 @@ P, bits 8 to 15 are the ALE sequence number (ALESN) and bits 16 to 31 are the AL
 
 The fetches are made in the order of the steps, one at a time for each walk. The second ASTE quadword is
 fetched only after the first passed its check. The first failing check ends the walk, and no later fetch
-is made. A walk that ends in an exception installs nothing.
+is made. A walk that ends in an exception installs nothing. Table addresses are formed modulo 2^31.
 
 Caching
 -------
@@ -241,8 +241,8 @@ one of those is still found at the next lookup of that set.
 
 The main ALB has 128 sets of four ways. The set of a key is ALEN bits 25 to 31 (``alen[6:0]``) with its top
 two bits inverted by the thread and P, that is ``alen[6:0] ^ {thread, P, 5'b0}``. A fill rewrites a valid
-way that holds its key, and otherwise replaces the tree-PLRU victim of the set, so four keys of one set
-stay resident and a fifth replaces the one used longest ago. The micro-ALB replaces its entries in order,
+way that holds its key, else takes an invalid way, else replaces the tree-PLRU victim of the set, so four
+keys of one set stay resident. The micro-ALB replaces its entries in order,
 first in, first out, and a fill whose key it holds rewrites that entry.
 
 Software keeps the ALBs coherent with the tables in storage by PALB, as the architecture requires. A
@@ -262,9 +262,9 @@ happens when the APB purge command or a change of either ALB enable reaches the 
 edge both ALB levels and all four held ALDs are emptied. Every translation accepted at the purge's edge or
 earlier is then *purged*: it still returns its result, computed as above from what it read, but it
 installs nothing, in either level or as a held ALD. The same holds for any install that would happen at
-the edge where the purge empties the ALBs. Purges that arrive on both ports in one cycle count once. A ``CTRL`` write that changes both enables can
-give two purges, and a ``presetn`` that clears a ``PURGE`` command still on its way to the core can give
-one more. An extra purge costs only the entries that it empties.
+the edge where the purge empties the ALBs. Purges that arrive on both ports in one cycle count once. A
+change of both enables at once, by a ``CTRL`` write or by ``presetn``, can give two purges. An extra purge
+costs only the entries that it empties.
 
 Two requests that need the same walk may share it. A request that waits for another request's walk is
 looked up again when that walk ends, with the held ALD read afresh, unless a purge came in between; it
@@ -305,7 +305,8 @@ load/store unit share it, so no fetch response crosses a reset. As soon as ``rst
 ``resN_valid`` and ``tf_req_valid`` fall, so no transfer completes at any edge while the core domain is in
 reset. The release is synchronized and takes effect at the second ``clk`` edge after ``rst_n`` rises.
 Every translation in flight is dropped without a result. The access registers, the CR fields, both ALB
-levels, the held ALDs, the walks, the queues and the event counters are cleared. The execution unit must
+levels, the held ALDs, the walks, the queues and the event counters are cleared. A ``PURGE`` command or
+enable change that reaches the core domain while it is in reset gives no purge. The execution unit must
 keep ``arwN_valid`` low while ``rst_n`` is low and for the first four ``clk`` edges after it rises, so that
 no write is lost while the two units leave reset one cycle apart. The block flags a write presented while
 it is in reset or in the two cycles after by an assertion. While the core domain is in reset, the APB
@@ -313,7 +314,8 @@ answers an access to a core-domain register (``0x0C`` and up) with ``apb_pslverr
 ``CORE_RESET`` shows it.
 
 ``presetn`` resets the APB domain. While it is low ``apb_pready`` is low, and ``CTRL`` returns to its reset
-value, which turns on both ALBs. If that changes an enable, the core domain sees a purge. The core keeps
+value, which turns on both ALBs. If that changes an enable, the core domain sees a purge, and otherwise
+none. The core keeps
 translating throughout. An APB read of a core-domain register that is in progress when ``rst_n`` falls
 ends with ``apb_pslverr``, unless the reset falls in the last three ``pclk`` cycles of the read, when the
 value from before the reset can still be returned. An access in progress when ``presetn`` falls is abandoned without a response.
@@ -327,13 +329,12 @@ APB registers
 
 Registers are 32 bits wide at word addresses. An access with ``apb_paddr[1:0]`` not zero, to an address
 that holds no register, a write to a read-only register, or a write that sets a reserved bit ends with
-``apb_pslverr`` and changes nothing. Registers at ``0x00`` to ``0x08`` answer without wait states,
-except in an access whose setup phase falls on one of the first two ``pclk`` edges after ``presetn``
-rises. The APB domain is still in reset then, so it takes the access up in its access phase, with one
-wait state. The
+``apb_pslverr`` and changes nothing. Registers at ``0x00`` to ``0x08`` answer without wait states. The
 core-domain registers from ``0x0C`` are read through a snapshot taken in the core domain, so a read waits
 a few ``pclk`` cycles. It returns the value that the register held at one ``clk`` edge within two ``pclk``
-cycles after the setup phase.
+cycles after the setup phase. An access whose setup phase is sampled at the first or second ``pclk`` edge
+after ``presetn`` rises is taken up at the third edge, because the APB domain is still in reset. It has two
+or one wait states more, and a snapshot read counts its two ``pclk`` cycles from the third edge.
 
 =========  ===================  ======  ===========================================================
 address    name                 access  contents
