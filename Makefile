@@ -33,7 +33,7 @@ platform:
 	  --settings "$(PLATFORM_DIR)" --outputs $(PLATFORM_DIR)/manifest.txt \
 	  -- python3 flow/setup_platform.py --out $(PLATFORM_DIR)
 
-# Release 1.1 sources in build/eco. Files whose content is unchanged keep their dates. Each run
+# The 800 MHz grade's sources in build/eco: release 1.0's with the patches of eco/. Files whose content is unchanged keep their dates. Each run
 # patches in a folder of its own, so that two makes side by side do not clash.
 eco-source:
 	@mkdir -p $(dir $(ECO_SOURCE)) && new=$$(mktemp -d $(ECO_SOURCE).new.XXXXXX) && \
@@ -44,7 +44,7 @@ eco-source:
 	mkdir -p $(ECO_SOURCE) && rsync -rc --delete $$new/ $(ECO_SOURCE)/ && rm -rf $$new
 	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCE)"
 
-# The grade's sources: release 1.1's with the patches of grade/
+# The 900 MHz grade's sources: the 800 MHz grade's with the patches of grade/
 grade-source: eco-source
 	@new=$$(mktemp -d $(GRADE_SOURCE).new.XXXXXX) && cp -r $(ECO_SOURCE)/. $$new/ && \
 	for patch in $(GRADE_PATCHES); do \
@@ -90,14 +90,17 @@ release-1.1: base
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) finish floorplan
 
 # The 800 MHz grade as built now: release 1.1's flow, from its commit, on this commit's sources,
-# patches, bench and sign-off files, so a functional ECO on release 1.0's final database
+# patches, bench and sign-off files, so a functional ECO on release 1.0's final database. The
+# patch generator is this commit's, which also matches registers that a widened vector renames.
 LART_OVERLAY := rtl tb sim eco signoff
+LART_OVERLAY_FILES := flow/eco_patch.py
 lart-export:
 	@if [ "$$(cat $(LART_DIR)/.commit 2>/dev/null)" != $(RELEASE_COMMIT) ]; then \
 	  rm -rf $(LART_DIR) && mkdir -p $(LART_DIR)/build && git archive $(RELEASE_COMMIT) | tar -x -C $(LART_DIR) && \
 	  ln -s $(abspath $(BASE_DIR)) $(LART_DIR)/build/base-1.0 && echo $(RELEASE_COMMIT) > $(LART_DIR)/.commit; \
 	fi
 	@for dir in $(LART_OVERLAY); do rsync -rc --delete $$dir/ $(LART_DIR)/$$dir/ || exit 1; done
+	@for file in $(LART_OVERLAY_FILES); do rsync -c $$file $(LART_DIR)/$$file || exit 1; done
 
 lart: base lart-export
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(LART_DIR) finish floorplan
@@ -264,16 +267,16 @@ EARLY_ODB ?= $(PLACE_DB)
 early: $(if $(filter $(GLOBAL_DB),$(EARLY_ODB)),global,place)
 	signoff run signoff/lart_900.toml -j $(THREADS) --early $(EARLY_ODB) --out build/signoff-early
 
-# Lock, design, bench, coverage and mutants on the grade's RTL, and the lock and design of
-# release 1.1's, whose sources are release 1.0's with the patches of eco/
+# Lock, design, bench, coverage and mutants on the 900 MHz grade's RTL, and the lock and design of
+# the 800 MHz grade's
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function: grade-source
 	signoff run signoff/lart_900.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff-function
 	signoff run signoff/lart.toml -j $(THREADS) --only lock,design --out build/signoff-function-1.1
 
-# The grade against release 1.1 at every output on every edge of the bench, at the grade's period
-# and at release 1.1's, after the check's own cases. The bench's apb and parity runs fail at 1,111
-# ps on release 1.1's RTL as well (signoff/pending), so at that period they are listed misses.
+# The 900 MHz grade against the 800 MHz grade at every output on every edge of the bench, at both
+# periods, after the check's own cases. The bench's apb and parity runs fail at 1,111 ps on the 800
+# MHz grade's RTL as well (signoff/pending), so at that period they are listed misses.
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_BENCH_MISSES := apb parity
 lockstep: grade-source
@@ -334,12 +337,14 @@ endif
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# The functional patch on small cases: a changed gate gives a one-cell patch, and a changed
-# output port or a lost register stops it
+# The functional patch on small cases: a changed gate gives a one-cell patch, a changed output
+# port or a lost register stops it, and registers renamed by flop type or a widened vector keep
+# their routed names unless two new registers could take one
 ECO_CASES := tests/cases/eco_patch
 ECO_CASE_ARGS = --old $(ECO_CASES)/old.v --liberty $(foreach flavour,$(VT_LIST),$(PLATFORM_DIR)/lib/*_$(flavour)_SS_*.lib) \
   --chains $(ECO_CASES)/chains.txt --scan-flop $(SCAN_FLOP) --tcl build/cases/eco_patch.tcl \
   --report build/cases/eco_patch.txt --chains-out build/cases/eco_patch_chains.txt --frozen-out build/cases/eco_patch_frozen.toml
+ECO_RENAMED_ARGS = $(subst $(ECO_CASES)/old.v,$(ECO_CASES)/renamed/old.v,$(subst $(ECO_CASES)/chains.txt,$(ECO_CASES)/renamed/chains.txt,$(ECO_CASE_ARGS)))
 check-eco-patch-cases: platform
 	@mkdir -p build/cases
 	ECO_QUIET= python3 flow/eco_patch.py --new $(ECO_CASES)/new.v $(ECO_CASE_ARGS)
@@ -351,6 +356,16 @@ check-eco-patch-cases: platform
 	  elif grep -q "$$reason" build/cases/eco_patch_$$name.log; then echo "ok    $$name: stopped with '$$reason'"; \
 	  else echo "FAIL  $$name: stopped for another reason"; cat build/cases/eco_patch_$$name.log; exit 1; fi; \
 	done
+	@ECO_QUIET= python3 flow/eco_patch.py --new $(ECO_CASES)/renamed/new.v $(ECO_RENAMED_ARGS) > build/cases/eco_patch_renamed.log 2>&1 \
+	  || { echo "FAIL  renamed: no patch"; cat build/cases/eco_patch_renamed.log; exit 1; }
+	@grep -q "^endpoints changed 0" build/cases/eco_patch.txt && [ $$(grep -c "keeps the routed name" build/cases/eco_patch_renamed.log) = 2 ] \
+	  && echo "ok    renamed: ra and rb keep their routed names, nothing to patch" \
+	  || { echo "FAIL  renamed: the registers were not matched"; cat build/cases/eco_patch_renamed.log; exit 1; }
+	@if ECO_QUIET= python3 flow/eco_patch.py --new $(ECO_CASES)/renamed/ambiguous.v $(ECO_RENAMED_ARGS) \
+	    > build/cases/eco_patch_ambiguous.log 2>&1; then echo "FAIL  ambiguous: the patch was written"; exit 1; \
+	  elif grep -q "registers of the routed netlist are not in the new one" build/cases/eco_patch_ambiguous.log; then \
+	    echo "ok    ambiguous: rb with two candidates stopped the patch"; \
+	  else echo "FAIL  ambiguous: stopped for another reason"; cat build/cases/eco_patch_ambiguous.log; exit 1; fi
 
 # The trunk count on small routed cases, three of which must fail
 check-trunk-cases: platform

@@ -25,16 +25,16 @@ export SDC_SHIFT := flow/lart_900_shift.sdc
 # Skew of clk over all its sinks at SS, registers and macro clock pins, as the clock report counts it
 export CLOCK_SKEW_LIMIT_PS := 55
 
-# Release 1.1 sources: release 1.0's RTL, bench and models with the patches of eco/, in a copy
+# The 800 MHz grade's sources: release 1.0's RTL, bench and models with the patches of eco/, in a copy
 export ECO_SOURCE := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-# The grade's sources: release 1.1's with the patches of grade/
+# The 900 MHz grade's sources: the 800 MHz grade's with the patches of grade/
 export GRADE_SOURCE := build/grade-900
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 
-# Release 1.0 and release 1.1, each rebuilt by its own commit's make. Release 1.1's export
-# shares release 1.0's folder.
+# Release 1.0 and release 1.1, each rebuilt by its own commit's make, and the 800 MHz grade built
+# by release 1.1's make on this commit's files. Both exports share release 1.0's folder.
 BASE_COMMIT := 46270c983abb44f21f8d004ef76dd9ffaea4a793
 BASE_DIR := build/base-1.0
 BASE_FLOW := $(abspath $(BASE_DIR))/build/flow

@@ -395,6 +395,32 @@ def differing(old, new, seeds, signatures=None):
 UNNAMED = re.compile(r"_\d+_$")
 
 
+INDEXED = re.compile(r"^(.*)(\$_[A-Z0-9_]+_)$")
+
+
+def match_renamed(netlist, old, cells):
+    """A routed register that the new netlist lacks keeps its name if exactly one new register
+    has its signal name under another flop type (the suffix that Yosys gives, such as $_SDFFE_PP0P_
+    for $_SDFFCE_PP0P_), or with index [0], as when a one-bit vector is widened, and that name is
+    no routed register's."""
+    by_signal = defaultdict(list)
+    for name in netlist.instances:
+        match = INDEXED.match(name)
+        if match and name not in old.netlist.instances:
+            by_signal[match.group(1)].append(name)
+    for name, (cell, pins) in old.netlist.instances.items():
+        if cells[cell]["kind"] != "sequential" or name in netlist.instances:
+            continue
+        match = INDEXED.match(name)
+        if not match:
+            continue
+        found = by_signal.get(match.group(1), []) + by_signal.get(f"{match.group(1)}[0]", [])
+        if len(found) == 1 and found[0] in netlist.instances:
+            netlist.instances[name] = netlist.instances.pop(found[0])
+            print(f"eco_patch: register {found[0]} of the new netlist keeps the routed name {name}")
+    return netlist
+
+
 def match_unnamed(netlist, old, cells):
     """The new netlist with its instances of generated names kept apart from the routed
     netlist's, except registers, which take the name of the routed register that drives the
@@ -409,16 +435,32 @@ def match_unnamed(netlist, old, cells):
         return netlist
     candidates = [name for name, (cell, pins) in old.netlist.instances.items()
                   if UNNAMED.match(name) and cells[cell]["kind"] == "sequential"]
-    model = Model(netlist, cells)
-    new_values = model.simulate(1)
-    old_values = old.simulate(1)
+    unmatched = []
     for name in registers:
         output = netlist.instances[name][1].get("QN")
         found = [other for other in candidates if old.netlist.instances[other][1].get("QN") == output]
-        value = new_values.get(netlist.resolve(netlist.instances[name][1]["D"]))
-        if len(found) != 1:
-            found = [other for other in candidates
-                     if old_values.get(old.netlist.resolve(old.netlist.instances[other][1]["D"])) == value]
+        if len(found) == 1:
+            netlist.instances[found[0]] = netlist.instances.pop(name)
+            candidates.remove(found[0])
+        else:
+            unmatched.append(name)
+    if not unmatched:
+        return netlist
+
+    # The others by their input's values. A state register's input can depend on its own state,
+    # which the simulation draws by name, so each is tried under every candidate's name.
+    seeds = (1, 2)
+    old_values = [old.simulate(seed) for seed in seeds]
+    for name in unmatched:
+        found = []
+        for other in candidates:
+            netlist.instances[other] = netlist.instances.pop(name)
+            model = Model(netlist, cells)
+            net = netlist.resolve(netlist.instances[other][1]["D"])
+            old_net = old.netlist.resolve(old.netlist.instances[other][1]["D"])
+            if all(model.simulate(seed).get(net) == values.get(old_net) for seed, values in zip(seeds, old_values)):
+                found.append(other)
+            netlist.instances[name] = netlist.instances.pop(other)
         if len(found) != 1:
             fail(f"register {name[3:]} of the new netlist matches {len(found)} unnamed registers of the routed one")
         netlist.instances[found[0]] = netlist.instances.pop(name)
@@ -674,7 +716,7 @@ def main():
     cells = read_liberty(args.liberty)
     old = Model(Netlist(args.old), cells)
     new_netlist = Netlist(args.new)
-    new = Model(match_unnamed(new_netlist, old, cells), cells)
+    new = Model(match_unnamed(match_renamed(new_netlist, old, cells), old, cells), cells)
 
     # Endpoints that differ on eight sets of random values
     seeds = list(range(1, 9))

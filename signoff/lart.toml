@@ -33,7 +33,7 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the EAX parity adds four tag-word registers to the clock tree, and the gates that drove only the four rewired parity-error nets and the tag words' unused bit 62 are swept; the APB reset's mark adds one pclk register and two synchronizer registers"
+reason = "the patch adds seven registers to the clock tree (the EAX parity's four tag-word registers, the APB reset's mark and the two stages of its synchronizer) and sweeps the 292 gates that drove only the rewired nets: the four parity-error nets, the tag words' unused bit 62, the fill's way choice and EAX word, and the purge command's detector and toggle"
 
 # The ECO's own targets: no cell of release 1.0 moves or changes size
 [[goal]]

@@ -1,7 +1,7 @@
 # Request-lane unit bench, with one run of illegal input that a DUT assertion must stop
 # Run from the repository root: make -f tests/unit/lart_req.mk
 
-# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks the 800 MHz grade's
 RTL_DIR ?= build/grade-900/rtl
 # Each RTL tree builds in a folder of its own, so that a pass of one is never taken for the other
 UNIT_BUILD ?= build/unit/$(notdir $(abspath $(RTL_DIR)/..))

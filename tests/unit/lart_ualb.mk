@@ -1,7 +1,7 @@
 # Micro-ALB unit bench, built for the smallest, planned and largest sizes
 # Run from the repository root: make -f tests/unit/lart_ualb.mk
 
-# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks release 1.1
+# RTL under test: the 900 MHz grade's sources from make grade-source; RTL_DIR=build/eco/rtl checks the 800 MHz grade's
 RTL_DIR ?= build/grade-900/rtl
 # Each RTL tree builds in a folder of its own, so that a pass of one is never taken for the other
 UNIT_BUILD ?= build/unit/$(notdir $(abspath $(RTL_DIR)/..))
