@@ -244,8 +244,8 @@ SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) -j2 signoff-lart signoff-lart_900
 
-signoff-lart: lart
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(LART_DIR) signoff
+signoff-lart: release-1.1
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) signoff
 
 signoff-lart_900: finish release-1.1
 	@status=0; \

@@ -160,3 +160,13 @@ excluded.
      - 0
      - 0 router violations after detailed routing and after each ECO stage
      - 51,679 / 7,249.5 um2 after synthesis; clk skew 31.2 ps at SS on the final database
+   * - `mends-800 <mends.rst>`_
+     - 8f008f6; release 1.0 rebuilt from 46270c9; functional patch of the three mends and the parity
+       against release 1.0's final netlist (72 endpoints, 570 cells copied), ECO at 8 threads
+     - ECO round 3 (stopped)
+     - -819.0 (after round 2, SS)
+     - not recorded
+     - -4.3 (FF, after round 2)
+     - 0
+     - 0 router violations after rounds 1 and 2
+     - 434 slew or capacitance misses after round 2; not closed

@@ -1,0 +1,88 @@
+Run mends: three RTL mends in both grades
+=========================================
+
+Three defects of release 1.1's RTL, which the 900 MHz grade inherits, were mended together in
+eco/mends_rtl.patch (applied after the parity patches, so both grades carry it) and in the
+regenerated grade/lart_900_rtl.patch. None of them returned a wrong translation.
+
+The defects and their tests
+---------------------------
+
+Each mend has a case in a bench of the project's own that fails on the sources before the mend and
+passes after it, on both grades' sources. The runs below are on the trees of commit 916b892 and on
+copies of the same trees without eco/mends_rtl.patch.
+
+================================  =====================================  =============================================  ============================
+defect                            test                                   before the mend                                after
+================================  =====================================  =============================================  ============================
+main-ALB fill replaced a valid    ``lart_alb_tb`` case 9: keys A, B, C   ``key A (thread 0, P 0, ALEN 5) walked again   ``lart_alb_tb PASSED``
+way while a way of the set was    of set 5 walk and fill, B hits, D      instead of a main-ALB hit (3 fetches)``, in    (5682 cycles, 324 walks)
+empty                             walks and fills, then all four must    both rounds
+                                  hit; twice, each after a purge
+``presetn`` replayed a finished   ``lart_top_tb`` case                   ``PURGES after presetn, one command before:    51 checks, PASS
+``PURGE`` command                 ``presetn_purge``: CTRL = 7, 200 clk   read 2, expected 1``
+                                  cycles, ``presetn`` low for three
+                                  pclk cycles, PURGES must stay 1
+a functional assertion fired in   ``lart_top_tb`` case ``shift``: 400    ``lart_req.sv:333: Assertion failed ... CR8    18 checks, PASS
+scan shift                        clk cycles of shift with random        EAX changed without a purge``, at the third
+                                  ``scan_in`` and data, then both        clk edge of shift
+                                  resets and a translation
+================================  =====================================  =============================================  ============================
+
+`make units` runs the three benches on both grades' sources, and CI runs it. The main-ALB bench built
+without assertions still catches the two mutants of `make unit-lart_alb-mutants`. The locked
+top-level bench passes on the 800 MHz grade's sources (16 of 16 runs at 1.25 ns). On the grade's it
+passes 14 of 16 at 1.111 ns, and its apb and parity runs fail as before (signoff/pending).
+`make lockstep` passed on the mended trees (the grade equal to the 800 MHz grade at every output on
+every edge, at both periods). The four-state check passed on the grade's sources.
+
+What the cases do not see: the main-ALB case checks residency from outside (walks, fetches and
+hits), not which way a fill took. The top-level bench counts purges by the PURGES counter, which
+counts a cycle once. It does not cover a ``presetn`` that meets a ``PURGE`` command still on its
+way, a ``presetn`` during an access, or a release with ``scan_mode`` still high after shift. Its
+shift case can be only as strict as the RTL's own assertions, and Verilator has no X.
+
+The 800 MHz grade: a functional ECO on release 1.0's database (not closed)
+---------------------------------------------------------------------------
+
+`make lart` builds the 800 MHz grade by release 1.1's make on this commit's sources, as release 1.1
+was built: the functional patch of the new synthesis against release 1.0's final netlist, applied to
+release 1.0's routed database, then repair rounds. Release 1.0's database was rebuilt from its commit
+in this session (`make base`, 8 threads).
+
+The patch stage first stopped on a register match. A state bit of the recoded fill FSM is unnamed in
+both netlists, and its output net's number moved by one, so the fall-back match by input values ran.
+That input depends on the register's own state, which the simulation draws by name, so no candidate
+matched. Then two registers had new names: ``purge_toggle`` under another flop type
+(``$_SDFFCE_PP0P_`` for ``$_SDFFE_PP0P_``) and ``u_cdc.u_purge_sync.first`` as ``first[0]``, since
+the synchronizer is now two bits wide. flow/eco_patch.py now tries each unnamed candidate under its
+own name, and gives a register its routed name when exactly one new register has its signal name
+(commit 8f008f6, with two cases in `make check-eco-patch-cases`).
+
+The patch then had 72 changed endpoints, 7 registers added, 570 cells copied and 292 removed. The
+fill's new way choice reaches all 64 bits of ``fill_eax_word``, whose merge synthesis rebuilt from
+the tag compares and the set's PLRU read, so the patch copies those cones too. The ECO rounds did not
+close it:
+
+==============  ===============  ============  =====================  =============================
+round           SS setup (ps)    hold (ps)     slew or capacitance    nets changed / rerouted
+==============  ===============  ============  =====================  =============================
+start           +30.7            +6.4          0                      
+1               -982.9           +2.9          940                    4,004 / 3,359
+2               -819.0           -4.3          434                    3,423 / 3,297
+==============  ===============  ============  =====================  =============================
+
+The run was stopped in round 3. The worst path after round 1 runs from ``u_alb.w_key[24]`` to
+``u_alb.fill_eax_word[45]`` through eight patch cells. Its delay is in slews of 400 to 530 ps, on
+release 1.0's nets that now also reach patch cells placed at the centre of far-apart pins (41.5 fF
+on ``w_key[24]``'s output) and on patch nets of 20 to 38 fF driven by X1 cells. The repair could not
+buffer several of these routed nets (``RSZ-0075 makeBufferedNet failed`` for ``u_alb.w_key[44]``,
+``u_alb.w_set[0]`` and others). A trial that set the four valid bits of stage W as idle states, so
+that the patch would replace only the way choice, gave 332 changed endpoints, because the
+substitutions also reached the valid-bit update. It was dropped and is not in the tree.
+
+So the 800 MHz grade with the mends is not laid out in this run. Release 1.1's database, without the
+mends, stays the signed-off 800 MHz database, and `make signoff-lart` still signs it off. The next
+attempt is a new run from synthesis with the grade's scripts at 1,250 ps in the same fixed die and
+pins (about five hours at seven threads), or a patch of the four way-select nets of the EAX merge
+alone.

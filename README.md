@@ -154,9 +154,15 @@ Known weaknesses:
   a CR8 load purges both levels, one upset EAX can only turn hits into misses, so the bench makes the
   case of a private entry whose EAX equals the current one but not its parity bit by inverting the
   parity bit (bit 62 of the tag word), not by an upset of the EAX slot.
-- The parity run's older case of four ways (`parity_ways`) arms its bit flip before the last clean
-  fill is written, so that fill is upset too and its error counted outside the window that the case
-  measures. The case passes and is kept as it was.
+- The three mends of runs/mends.rst are in the 800 MHz grade's sources but not in its layout: the
+  functional ECO of `make lart` on release 1.0's database did not close (setup -819 ps after two
+  rounds), so release 1.1's database, without the mends, is still the signed-off 800 MHz grade.
+- The unit cases of the mends see the main ALB's residency from outside (walks, fetches, hits), not
+  the way that a fill took; the top-level bench counts purges by the PURGES counter and does not
+  cover a `presetn` that meets a `PURGE` command still on its way, and its shift case is only as
+  strict as the RTL's own assertions, in a simulator without X.
+- flow/eco_patch.py matches an unnamed state register by its input values under each candidate's
+  name. No check case covers that path; it ran only in the 800 MHz grade's patch of run mends.
 - The ECO's patch is found by random simulation (flow/eco_patch.py): endpoints that differ on eight
   sets of 65,536 values, nets matched by equal values, and the patched netlist checked on four further
   sets. Only sign-off's equiv proves the result, on the final netlist.
@@ -205,6 +211,8 @@ Debian's `rumur`, and `make proofs` SymbiYosys (`sby`).
 | `make reports` | the IR, timing, utilization and unit-picture reports of the final database under build/views/reports |
 | `make proofs` | the SymbiYosys proofs of the slow-result reservation, with their broken variants |
 | `make unit-lart_alb-mutants` | the main-ALB unit bench against the two surviving mutants |
+| `make units` | the control, top-level and main-ALB unit benches on both grades' sources (the cases of the three mends among them) |
+| `make lart` | the 800 MHz grade with the mends as a functional ECO on release 1.0's database, by release 1.1's make in build/lart-800; it does not close (runs/mends.rst) |
 | `make model` | the Murphi protocol models |
 | `make xcheck` | the four-state reset simulation in Icarus |
 
