@@ -86,3 +86,40 @@ mends, stays the signed-off 800 MHz database, and `make signoff-lart` still sign
 attempt is a new run from synthesis with the grade's scripts at 1,250 ps in the same fixed die and
 pins (about five hours at seven threads), or a patch of the four way-select nets of the EAX merge
 alone.
+
+The 900 MHz grade: run3, a new run from synthesis
+-------------------------------------------------
+
+Run3 is the grade's flow of commit 916b892 (the same scripts and settings as run2) on the mended
+sources, from synthesis in a fresh build folder at seven threads. Its figures against run2's:
+
+====================  ====================================  ====================================
+stage                 run2                                  run3
+====================  ====================================  ====================================
+synthesis             51,679 instances                      51,731 instances (48,088 without
+                                                            buffers and ties)
+floorplan             52.01% starting utilization           52.06% (ceiling 55%)
+clock tree            clk skew 34.4 ps at SS                36.6 ps at SS (400.6 to 437.2),
+                                                            24.5 ps at FF
+global route          SS setup +8.3 ps, FF hold +9.1 ps,    SS setup +1.2 ps, FF hold +8.0 ps,
+                      skew 41.5 ps, 0 overflow              skew 49.6 ps, 0 overflow
+detailed routing      0 violations, 4,548 s                 0 violations after eight stubborn-tile
+                                                            passes, 6,930 s; SS setup +8.0 ps, FF
+                                                            hold +7.3 ps, skew 42.7 ps at SS
+ECO (3 rounds)        clean, 6,777 s                        round 1: 222 nets changed, setup +7.9
+                                                            ps, hold +4.7 ps; round 2: 212 nets,
+                                                            +8.3 / +7.8 ps; round 3: 59 nets,
+                                                            +8.4 / +8.1 ps, 0 slew or capacitance
+                                                            misses, 0 router violations; 8,721 s
+eco-vt                30 cells                              12 cells on 2 paths, setup +25.6 ps
+eco-slew              net16756, 25 of 63 loads moved        no net over its slew limit; one trunk
+                                                            net rerouted under its rule; clean
+                                                            after round 2, 2,791 s
+finish                SS setup +22.1 ps, FF hold +8.2 ps,   SS setup +25.6 ps, FF hold +8.1 ps,
+                      clk skew 31.2 ps at SS                clk skew 42.7 ps at SS (380.2 to
+                                                            422.9), 32.8 ps at FF
+====================  ====================================  ====================================
+
+The flow's figures are from its stage logs (build/flow-900/logs). The skew of the final database
+stays under the 55 ps limit; it is 11.5 ps above run2's, and the tree stage was not changed, so the
+difference comes from the new netlist's placement.
