@@ -24,16 +24,16 @@ lart_900,bench_cycles,6154
 lart_900,bench_slow_result_wait,9
 lart_900,bench_ualb_hit_latency,4
 lart_900,bench_ualb_hits_per_cycle,2
-lart_900,cell_area_um2,8843.59
+lart_900,cell_area_um2,8895.72
 lart_900,core_area_um2,20187.2
 lart_900,die_area_um2,21960.6
-lart_900,excepted_endpoints,6384
+lart_900,excepted_endpoints,6398
 lart_900,exceptions,18
-lart_900,hold_slack_ns,0.008179
+lart_900,hold_slack_ns,0.008126
 lart_900,max_delays_ns,18.611
 lart_900,period_ns,1.111
-lart_900,power_mw,62.0335
-lart_900,setup_slack_ns,0.022106
-lart_900,synth_cells,51670
-lart_900,timed_endpoints,43850
-lart_900,wire_length_um,480588
+lart_900,power_mw,62.2931
+lart_900,setup_slack_ns,0.026397
+lart_900,synth_cells,51722
+lart_900,timed_endpoints,43844
+lart_900,wire_length_um,495315

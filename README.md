@@ -10,16 +10,23 @@ are walked through the DUCT, access list, ASTE and authority table over a 128-bi
 The block is one design in two speed grades. `lart` at 800 MHz is release 1.1, frozen and rebuilt
 from its own commit. `lart_900` at 900 MHz is release 1.2: the same function cycle for cycle at
 every port, the same die of 209.628 x 104.760 um and every pin where release 1.1 put it, built by the
-same scripts with the grade's settings (flow/config.mk) from release 1.1's sources and the grade's
-RTL changes (grade/lart_900_rtl.patch), with a clock tree of its own.
+same scripts with the grade's settings (flow/config.mk) from the 800 MHz grade's sources and the
+grade's RTL changes (grade/lart_900_rtl.patch), with a clock tree of its own.
+
+Three RTL defects of release 1.1 are mended in both grades' sources (eco/mends_rtl.patch): a main-ALB
+fill takes an invalid way before the tree-PLRU victim, `presetn` no longer replays a finished purge
+command, and no functional assertion fires in scan shift (runs/mends.rst). The grade is laid out
+with the mends (run3). The 800 MHz grade is not: its functional ECO on release 1.0's database did not
+close, so release 1.1's database, without the mends, is still the signed-off 800 MHz grade.
 
 ![lart release 1.1 against release 1.0](runs/release-1.1-eco.png)
 
 The picture is release 1.1's final database against release 1.0's (`make eco-cells`). The grade's
-run is recorded in runs/grade-900.rst; below are its final database's cells by unit (run grade-900,
-run2, `make reports`), and its routed layout is runs/grade-900-final.png.
+runs are recorded in runs/grade-900.rst and, for run3 on the mended sources, in runs/mends.rst;
+below are run3's final database's cells by unit (`make reports`), and its routed layout is
+runs/grade-900-final.png.
 
-![lart_900 cells by unit, run grade-900 run2](runs/grade-900-units.png)
+![lart_900 cells by unit, run3](runs/grade-900-units.png)
 
 ## Releases
 
@@ -27,7 +34,7 @@ run2, `make reports`), and its routed layout is runs/grade-900-final.png.
 | --- | --- | --- | --- |
 | 1.0 | 46270c9 (flow inputs of 771b07a, plus the run's records) | runs/release.rst | `SIGNOFF PASS`, 29 checks with the release bars |
 | 1.1 | 3328dc1 (flow inputs), plus the run's records | runs/release-1.1.rst | `SIGNOFF PASS`, 31 checks with the release bars, frozen among them |
-| 1.2 (`lart_900`) | not released | runs/grade-900.rst (run2, flow of 86f964d) | not signed off: `SIGNOFF OPEN lart_900`, 25 passed and no check failed; open only the locked bench's apb and parity runs (bench, coverage, mutants, gatesim), listed in signoff/pending, so `--release` cannot pass |
+| 1.2 (`lart_900`) | not released | runs/mends.rst (run3, flow of 916b892, mended sources) | not signed off: `SIGNOFF OPEN lart_900`, 25 passed and no check failed; open only the locked bench's apb and parity runs (bench, coverage, mutants, gatesim), listed in signoff/pending, so `--release` cannot pass |
 
 Release 1.0 was signed off on the database that run release built from synthesis. Release 1.1 adds
 parity over each main-ALB entry's EAX (review row R5). It was made as a functional ECO on release 1.0's
@@ -43,36 +50,36 @@ release 1.1's final database.
 
 ## Targets
 
-The grade's figures come from run grade-900, run2 (runs/grade-900.rst): the flow of commit 86f964d
-in a fresh build folder at seven threads, signed off by `make signoff-lart_900` (sign-off OPEN, no
-check failed; the limits at 1.111 ns). Release 1.1's figures come from run release-1.1
+The grade's figures come from run3 (runs/mends.rst): the flow of commit 916b892 on the mended
+sources, in a fresh build folder at seven threads, signed off by `make signoff-lart_900` (sign-off
+OPEN, no check failed; the limits at 1.111 ns). Release 1.1's figures come from run release-1.1
 (runs/release-1.1.rst): a fresh clone with an empty build folder and eight threads, which rebuilt
 release 1.0 from its commit, patched it and signed it off. Release 1.0's come from run release
 (runs/release.rst). signoff/pending holds only the grade's rows of the locked bench's apb and parity
 runs. Every path through an SRAM rests on its typical-only Liberty with a 10% derate.
 
-| target | limit | lart_900 (run2) | release 1.1 | release 1.0 | from |
+| target | limit | lart_900 (run3, mended) | release 1.1 | release 1.0 | from |
 | --- | --- | --- | --- | --- | --- |
-| setup at SS 0.63 V 100 C, 800 MHz (900 MHz for the grade), 5% OCV, 40 ps uncertainty | slack >= 0 | +22.1 ps (hit_vector into a clock gate enable) | +28.6 ps (apb_purge into an event counter) | +30.7 ps | sign-off slack |
-| hold at SS and FF | slack >= 0, about 5 ps left at FF | +8.2 ps at FF, +23.5 ps at SS, both modes | +8.3 ps at FF, +23.2 ps at SS, both modes | +6.4 ps at FF, +22.8 ps at SS | sign-off slack |
-| scan shift mode, every corner | slack >= 0 | setup +826.3 ps at SS, hold +8.2 ps at FF | setup +913.5 ps at SS, hold +8.3 ps at FF | setup +913.5 ps, hold +6.4 ps | sign-off slack |
+| setup at SS 0.63 V 100 C, 800 MHz (900 MHz for the grade), 5% OCV, 40 ps uncertainty | slack >= 0 | +26.4 ps (a request-stage gate enable into `u_req.g_stage_r[0].asce[60]`) | +28.6 ps (apb_purge into an event counter) | +30.7 ps | sign-off slack |
+| hold at SS and FF | slack >= 0, about 5 ps left at FF | +8.1 ps at FF, +23.1 ps at SS, both modes | +8.3 ps at FF, +23.2 ps at SS, both modes | +6.4 ps at FF, +22.8 ps at SS | sign-off slack |
+| scan shift mode, every corner | slack >= 0 | setup +832.3 ps at SS, hold +8.1 ps at FF | setup +913.5 ps at SS, hold +8.3 ps at FF | setup +913.5 ps, hold +6.4 ps | sign-off slack |
 | routed without violations | none | 0 router markers after the ECO and eco-slew rounds; sign-off routing passed | 0 router markers after both ECO rounds; sign-off routing passed | 0 router markers | sign-off routing |
-| DRC and LVS | no class beyond a stock block's | LVS passed; nothing beyond the 15 stock rules in any window drawn: 26,704 markers in them at the default seed, and the 18 seeds of release 1.1 drew 187 of the 231 windows and all passed | LVS passed; nothing beyond the 16 stock rules in any window drawn: 26,377 markers in them at the default seed, and 18 seeds that drew 192 of the 231 windows all passed | LVS passed; nothing beyond the 16 stock rules (26,321 markers in them, 47 of 231 windows) | sign-off drc and lvs, `make drc-cover` |
+| DRC and LVS | no class beyond a stock block's | LVS passed; nothing beyond the stock rules at the default seed (26,594 markers in them); `make drc-cover` not run on run3 | LVS passed; nothing beyond the 16 stock rules in any window drawn: 26,377 markers in them at the default seed, and 18 seeds that drew 192 of the 231 windows all passed | LVS passed; nothing beyond the 16 stock rules (26,321 markers in them, 47 of 231 windows) | sign-off drc and lvs, `make drc-cover` |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | 0 misses | 0 misses | 0 misses | sign-off electrical |
-| register clock-pin slew at TT | at most 60 ps | 42.2 ps worst | 41.4 ps worst | 41.4 ps | sign-off clocks |
+| register clock-pin slew at TT | at most 60 ps | 41.0 ps worst | 41.4 ps worst | 41.4 ps | sign-off clocks |
 | die area (goal) | at most 22,100 um2 | 21,961 um2, release 1.1's outline (frozen check passed) | 21,961 um2 (209.628 x 104.760 um), the same outline | 21,961 um2 | sign-off goals, frozen outline |
 | micro-ALB hit latency (goal) | at most 5 cycles | 4 | 4 | 4 | sign-off bench and goals |
 | main-ALB hit latency (goal) | at most 8 cycles | 7 | 7 | 7 | sign-off bench and goals |
 | micro-ALB throughput | 2 per cycle | 2 | 2 | 2 | sign-off bench |
 | main-ALB throughput | 1 per cycle | 1 | 1 | 1 | sign-off bench |
-| instances | about 48,000 (ceiling 96,000) | 51,670 after synthesis, 57,041 placed | 51,572 after synthesis, 57,055 placed (136 added by the ECO, 41 removed) | 51,593 after synthesis, 56,960 placed | sign-off size |
+| instances | about 48,000 (ceiling 96,000) | 51,722 after synthesis, 57,571 placed | 51,572 after synthesis, 57,055 placed (136 added by the ECO, 41 removed) | 51,593 after synthesis, 56,960 placed | sign-off size |
 | utilization | starting 52% | 54.0% of the core less macros and halos (52.01% at the start, ceiling 55%) | 54.0% of the core less macros and halos | 53.9% of the core less macros and halos | `make reports` |
 | SLVT share | at most 32% | 10.3% of the final cells | 9.9% of the final cells | 9.9% of the final cells | floorplan check |
 | outline | 2:1, long edge south | 209.628 x 104.760 um, release 1.1's | 209.628 x 104.760 um, unchanged | 209.628 x 104.760 um | floorplan check, frozen outline |
 | grid on M6 and M7 | at most 25% of tracks | 12.6% and 13.0% | 12.6% and 13.0% | 12.6% and 13.0% | floorplan check |
 | no shape above M7 in the GDS | none | none | none | none | GDS layer check |
 | static IR drop | at most 3% per rail | 1.61% on VSS (11.3 mV), 1.40% on VDD (9.8 mV), with 3.375 mW a macro | 1.44% on VSS (10.1 mV), 1.25% on VDD (8.7 mV), with 3 mW a macro | 1.44% on VSS, 1.25% on VDD | sign-off ir |
-| power on the workload at TT | none set | 62.0 mW at 900 MHz | 54.6 mW, 47.6 mW of it in the macros | 54.6 mW, 47.6 mW of it in the macros | sign-off power |
+| power on the workload at TT | none set | 62.3 mW at 900 MHz | 54.6 mW, 47.6 mW of it in the macros | 54.6 mW, 47.6 mW of it in the macros | sign-off power |
 | clk skew at SS (grade) | at most 55 ps, all clk sinks | 31.2 ps (370.8 to 402.0 ps) | 106.0 ps (336.6 to 442.7 ps) | 103 ps | `make reports` clock report |
 
 The die-area goal is the outline that the synthesized area and the nine macros give at the starting
@@ -80,21 +87,25 @@ utilization; closure was done inside it, and release 1.1 keeps it.
 
 ## Status
 
-The 900 MHz grade `lart_900` (release 1.2) is built from synthesis to GDS in build/flow-900 (run
-grade-900, run2) and is not signed off: `make signoff-lart_900` ends `SIGNOFF OPEN lart_900` with 25
-checks passed and none failed. Closed for the grade: the lock copy, the feasibility record, the plan
+The three mends are closed in the RTL of both grades, each with a unit case that fails without it
+(`make units`, runs/mends.rst). The 900 MHz grade `lart_900` (release 1.2) is built with them from
+synthesis to GDS in build/flow-900 (run3) and is not signed off: `make signoff-lart_900` ends
+`SIGNOFF OPEN lart_900` with 25 checks passed and none failed. The 800 MHz grade with the mends is
+open: `make lart`, a functional ECO on release 1.0's database by release 1.1's make, stood at setup
+-819 ps after two repair rounds and was stopped (runs/mends.rst). The next attempt is a new run of
+the 800 MHz grade from synthesis in the fixed die and pins. Closed for the grade: the lock copy, the feasibility record, the plan
 and review rows G1 to G6 and V1 to V10, the fixed die and pins (frozen against release 1.1), the RTL
 changes with the lockstep check, the clock tree from the plan (31.2 ps of clk skew at SS against
 55 ps, by the clock report of `make reports`), detailed routing and every ECO stage with 0 router
-violations, setup (+22.1 ps) and hold (+8.2 ps) at sign-off, electrical, routing, drc at the default
+violations, setup (+26.4 ps) and hold (+8.1 ps) at sign-off, electrical, routing, drc at the default
 seed, lvs, ir, power, equiv and rtl, the project's own checks (floorplan, GDS layers, scan shift,
 four-state), `make trunk-count` (0 trunk wires changed without the rule), `make views` (check
 passed, LEF pins equal to release 1.1's) and `make reports`. Open for the grade: the locked bench's
-apb and parity runs, which fail at 1.111 ns on release 1.1's RTL too and stand in signoff/pending
+apb and parity runs, which fail at 1.111 ns on the 800 MHz grade's RTL too and stand in signoff/pending
 (bench, gatesim, coverage, mutants; review row G6), so `signoff run signoff/lart_900.toml --release`
-cannot pass with nothing pending and release 1.2 is not made; `make drc-cover` on the grade's final
-database, whose 18 seeds all passed but drew 187 of the 231 windows, so the target fails on
-coverage as it does for release 1.1. CI checks the grade's RTL (lock, design, bench,
+cannot pass with nothing pending and release 1.2 is not made; `make drc-cover`, not run on run3's
+database (on run2's, its 18 seeds all passed but drew 187 of the 231 windows, so the target failed on
+coverage as it does for release 1.1). CI checks the grade's RTL (lock, design, bench,
 coverage, mutants, with the pending rows), the lockstep check and the flow through global placement
 with `--early`; it leaves routing, the ECO stages, sign-off in full, the views and the reports to
 `make signoff`, `make views` and `make reports`.
