@@ -123,3 +123,26 @@ finish                SS setup +22.1 ps, FF hold +8.2 ps,   SS setup +25.6 ps, F
 The flow's figures are from its stage logs (build/flow-900/logs). The skew of the final database
 stays under the 55 ps limit; it is 11.5 ps above run2's, and the tree stage was not changed, so the
 difference comes from the new netlist's placement.
+
+`make signoff-lart_900 SIGNOFF_RECORD=--record` on run3's final database ended `SIGNOFF OPEN
+lart_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim`, with no check
+failed. Open are only the locked bench's apb and parity runs at 1.111 ns and what depends on them
+(signoff/pending), as in run2. Lines from the report::
+
+    slack setup/func/SS: 0.026397 ns, u_req.g_stage_r[0].u_gate.enable$_SDFF_PP0_/QN to u_req.g_stage_r[0].asce[60]$_DFF_P_/D
+    slack hold/func/FF: 0.008126 ns, u_alb.fill_eax[7]$_DFF_P_/QN to u_alb.m_key[40]$_DFF_P_/SI
+    ir drop/VSS: 1.6147 % (at most 3), 11.3 mV at u_alb.u_eax.u_macro
+    PASS  frozen       4 of 4 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+
+Power on the workload is 62.3 mW at TT, the worst register clock-pin slew 41.0 ps, and 26,594 DRC
+markers of the stock rules at the default seed. The project's own checks in the same target passed:
+the floorplan check (starting utilization 52.06% against the 55% ceiling), the GDS layer check,
+the scan shift through all nine chains and the four-state check. `make views` passed its check with
+the LEF pins equal to release 1.1's, and `make trunk-count` counts 0 trunk wires changed without
+the rule (10 rerouted under it). `make drc-cover` was not run on run3.
+
+`make reports` on run3's final database gives a clk skew of 42.7 ps at SS over all 10,386 clk sinks
+(380.2 to 422.9 ps) and a utilization of 54.32% of the core less macros and halos. The layout
+picture is runs/grade-900-final.png and the cells by unit runs/grade-900-units.png, both of run3.

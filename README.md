@@ -73,14 +73,14 @@ runs. Every path through an SRAM rests on its typical-only Liberty with a 10% de
 | micro-ALB throughput | 2 per cycle | 2 | 2 | 2 | sign-off bench |
 | main-ALB throughput | 1 per cycle | 1 | 1 | 1 | sign-off bench |
 | instances | about 48,000 (ceiling 96,000) | 51,722 after synthesis, 57,571 placed | 51,572 after synthesis, 57,055 placed (136 added by the ECO, 41 removed) | 51,593 after synthesis, 56,960 placed | sign-off size |
-| utilization | starting 52% | 54.0% of the core less macros and halos (52.01% at the start, ceiling 55%) | 54.0% of the core less macros and halos | 53.9% of the core less macros and halos | `make reports` |
+| utilization | starting 52% | 54.3% of the core less macros and halos (52.06% at the start, ceiling 55%) | 54.0% of the core less macros and halos | 53.9% of the core less macros and halos | `make reports` |
 | SLVT share | at most 32% | 10.3% of the final cells | 9.9% of the final cells | 9.9% of the final cells | floorplan check |
 | outline | 2:1, long edge south | 209.628 x 104.760 um, release 1.1's | 209.628 x 104.760 um, unchanged | 209.628 x 104.760 um | floorplan check, frozen outline |
 | grid on M6 and M7 | at most 25% of tracks | 12.6% and 13.0% | 12.6% and 13.0% | 12.6% and 13.0% | floorplan check |
 | no shape above M7 in the GDS | none | none | none | none | GDS layer check |
 | static IR drop | at most 3% per rail | 1.61% on VSS (11.3 mV), 1.40% on VDD (9.8 mV), with 3.375 mW a macro | 1.44% on VSS (10.1 mV), 1.25% on VDD (8.7 mV), with 3 mW a macro | 1.44% on VSS, 1.25% on VDD | sign-off ir |
 | power on the workload at TT | none set | 62.3 mW at 900 MHz | 54.6 mW, 47.6 mW of it in the macros | 54.6 mW, 47.6 mW of it in the macros | sign-off power |
-| clk skew at SS (grade) | at most 55 ps, all clk sinks | 31.2 ps (370.8 to 402.0 ps) | 106.0 ps (336.6 to 442.7 ps) | 103 ps | `make reports` clock report |
+| clk skew at SS (grade) | at most 55 ps, all clk sinks | 42.7 ps (380.2 to 422.9 ps) | 106.0 ps (336.6 to 442.7 ps) | 103 ps | `make reports` clock report |
 
 The die-area goal is the outline that the synthesized area and the nine macros give at the starting
 utilization; closure was done inside it, and release 1.1 keeps it.
@@ -95,7 +95,7 @@ open: `make lart`, a functional ECO on release 1.0's database by release 1.1's m
 -819 ps after two repair rounds and was stopped (runs/mends.rst). The next attempt is a new run of
 the 800 MHz grade from synthesis in the fixed die and pins. Closed for the grade: the lock copy, the feasibility record, the plan
 and review rows G1 to G6 and V1 to V10, the fixed die and pins (frozen against release 1.1), the RTL
-changes with the lockstep check, the clock tree from the plan (31.2 ps of clk skew at SS against
+changes with the lockstep check, the clock tree from the plan (42.7 ps of clk skew at SS against
 55 ps, by the clock report of `make reports`), detailed routing and every ECO stage with 0 router
 violations, setup (+26.4 ps) and hold (+8.1 ps) at sign-off, electrical, routing, drc at the default
 seed, lvs, ir, power, equiv and rtl, the project's own checks (floorplan, GDS layers, scan shift,
