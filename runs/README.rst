@@ -170,3 +170,13 @@ excluded.
      - 0
      - 0 router violations after rounds 1 and 2
      - 434 slew or capacitance misses after round 2; not closed
+   * - `grade-900 run3 <mends.rst>`_
+     - 916b892 (run2's flow on the sources with eco/mends_rtl.patch); 7 threads, fresh build
+     - GDS and sign-off (SIGNOFF OPEN, 25 passed, no check failed)
+     - +1.2 (global route, SS); +26.4 on the final database
+     - 0
+     - +8.0 (FF, global route); +8.1 final
+     - 0
+     - 0 router violations after detailed routing and after each ECO stage
+     - 51,731 instances after synthesis (52.06% starting utilization); clk skew 42.7 ps at SS on the
+       final database
