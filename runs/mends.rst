@@ -82,7 +82,9 @@ that the patch would replace only the way choice, gave 332 changed endpoints, be
 substitutions also reached the valid-bit update. It was dropped and is not in the tree.
 
 So the 800 MHz grade with the mends is not laid out in this run. Release 1.1's database, without the
-mends, stays the signed-off 800 MHz database, and `make signoff-lart` still signs it off. The next
+mends, stays the signed-off 800 MHz database. It was rebuilt from its commit in this session (`make
+release-1.1`, 8 threads), and `make signoff-lart` ended `SIGNOFF PASS lart: 30 passed`, with its own
+checks passing. The next
 attempt is a new run from synthesis with the grade's scripts at 1,250 ps in the same fixed die and
 pins (about five hours at seven threads), or a patch of the four way-select nets of the EAX merge
 alone.
