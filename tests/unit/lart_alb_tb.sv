@@ -383,6 +383,38 @@ module lart_alb_tb;
     return count;
   endfunction
 
+  // Lowest valid way of the key's set that holds the key, or -1
+  function automatic int way_holding(walk_case_t c);
+    logic [6:0] set;
+    alb_key_t   key;
+    set = c.alen[6:0] ^ {c.thread, c.primary_list, 5'b0};
+    key = '{thread: c.thread, primary_list: c.primary_list, alen: c.alen, alesn: c.alesn, list_origin: c.alo};
+    if (dut.valid_bits[set][0] && dut.g_way[0].u_tag.u_macro.memory[set][49:0] == key) return 0;
+    if (dut.valid_bits[set][1] && dut.g_way[1].u_tag.u_macro.memory[set][49:0] == key) return 1;
+    if (dut.valid_bits[set][2] && dut.g_way[2].u_tag.u_macro.memory[set][49:0] == key) return 2;
+    if (dut.valid_bits[set][3] && dut.g_way[3].u_tag.u_macro.memory[set][49:0] == key) return 3;
+    return -1;
+  endfunction
+
+  // Tree-PLRU model of one set: ways 0 and 1 form one half, ways 2 and 3 the other
+  typedef struct packed {
+    logic       victim_half;
+    logic [1:0] victim_in_half;
+  } plru_model_t;
+
+  // A hit or fill of a way points the tree away from it, at the root and within its half
+  function automatic plru_model_t plru_model_touch(plru_model_t state, logic [1:0] way);
+    plru_model_t touched;
+    touched = state;
+    touched.victim_half = ~way[1];
+    touched.victim_in_half[way[1]] = ~way[0];
+    return touched;
+  endfunction
+
+  function automatic logic [1:0] plru_model_victim(plru_model_t state);
+    return {state.victim_half, state.victim_in_half[state.victim_half]};
+  endfunction
+
   // One walk end to end: result, fetches and installs
   task automatic walk_and_check(walk_case_t c, int tag, bit ald_held, logic [26:0] expected [$],
                                 bit succeeds, logic [2:0] pic, string what);
@@ -611,6 +643,13 @@ module lart_alb_tb;
     walk_case_t   cases [6];
     walk_case_t   set_keys [4];
     string        key_names [4];
+    walk_case_t   plru_keys [5];
+    string        plru_names [5];
+    int           plru_ways [4];
+    int           hit_order [3];
+    plru_model_t  plru_state;
+    logic [1:0]   victim_way;
+    int           victim;
     logic [26:0]  expected [$];
     int           starts;
     int           hits;
@@ -928,7 +967,76 @@ module lart_alb_tb;
       end
     end
 
-    // 10. Main ALB switched off: a stored key misses and nothing is installed
+    // 10. A fifth key of a full set replaces the tree-PLRU victim, and the other three still hit
+    for (int n = 0; n < 5; n++) begin
+      // Key E has the thread, P and ALEN of key A, and differs from it in ALESN and list origin
+      plru_keys[n] = good_case(44 + n);
+      plru_keys[n].alen = {9'b0, plru_keys[n].thread, plru_keys[n].primary_list, 5'd9};
+      build_tables(plru_keys[n]);
+      check((plru_keys[n].alen[6:0] ^ {plru_keys[n].thread, plru_keys[n].primary_list, 5'b0}) == 7'd9,
+            $sformatf("key %0d of the five is not in set 9", n));
+      plru_names[n] = $sformatf("key %c (thread %0d, P %0d, ALEN %0d, ALESN %0d)", 8'd65 + 8'(n),
+                                plru_keys[n].thread, plru_keys[n].primary_list, plru_keys[n].alen,
+                                plru_keys[n].alesn);
+    end
+
+    purge = 1'b1;
+    @(negedge clk);
+    purge = 1'b0;
+
+    // Four fills touch every way, so the state that the set had before them does not matter
+    plru_state = '0;
+    for (int n = 0; n < 4; n++) begin
+      c = plru_keys[n];
+      expected = '{ald_address(c), ale_address(c), {c.asteo, 2'b00}, {c.asteo, 2'b01}};
+      walk_and_check(c, 130 + n, 1'b0, expected, 1'b1, PIC_NONE, $sformatf("set 9: first walk of %s", plru_names[n]));
+      plru_ways[n] = way_holding(c);
+      check(plru_ways[n] >= 0, $sformatf("set 9: %s not installed", plru_names[n]));
+      plru_state = plru_model_touch(plru_state, 2'(plru_ways[n]));
+    end
+
+    // Hits of A, D and C leave B least recently used, and the last hit is in the half without B
+    hit_order = '{0, 3, 2};
+    foreach (hit_order[k]) begin
+      hit_and_check(plru_keys[hit_order[k]], 134 + k, $sformatf("set 9: %s", plru_names[hit_order[k]]));
+      plru_state = plru_model_touch(plru_state, 2'(plru_ways[hit_order[k]]));
+    end
+
+    victim_way = plru_model_victim(plru_state);
+    victim = -1;
+    for (int n = 0; n < 4; n++) begin
+      if (plru_ways[n] == int'(victim_way)) victim = n;
+    end
+    check(victim >= 0, $sformatf("set 9: no key in the tree-PLRU victim way %0d", victim_way));
+
+    // Fifth fill
+    c = plru_keys[4];
+    expected = '{ald_address(c), ale_address(c), {c.asteo, 2'b00}, {c.asteo, 2'b01}};
+    walk_and_check(c, 137, 1'b0, expected, 1'b1, PIC_NONE, $sformatf("set 9: first walk of %s", plru_names[4]));
+    for (int n = 0; n < 4; n++) begin
+      if (n == victim) begin
+        check(ways_holding(plru_keys[n]) == 0,
+              $sformatf("fifth fill of set 9 kept %s, the tree-PLRU victim in way %0d", plru_names[n], victim_way));
+      end else begin
+        check(ways_holding(plru_keys[n]) == 1,
+              $sformatf("fifth fill of set 9 replaced %s instead of the tree-PLRU victim %s in way %0d",
+                        plru_names[n], victim >= 0 ? plru_names[victim] : "none", victim_way));
+      end
+    end
+
+    // Three hits, then the victim walks again
+    for (int n = 0; n < 4; n++) begin
+      if (n != victim) begin
+        hit_and_check(plru_keys[n], 138 + n, $sformatf("set 9 after the fifth fill: %s", plru_names[n]));
+      end
+    end
+    if (victim >= 0) begin
+      c = plru_keys[victim];
+      walk_and_check(c, 142, 1'b1, '{ale_address(c), {c.asteo, 2'b00}, {c.asteo, 2'b01}}, 1'b1, PIC_NONE,
+                     $sformatf("set 9 after the fifth fill: walk of the replaced %s", plru_names[victim]));
+    end
+
+    // 11. Main ALB switched off: a stored key misses and nothing is installed
     alb_enable = 1'b0;
     purge = 1'b1;
     @(negedge clk);
@@ -941,7 +1049,7 @@ module lart_alb_tb;
     check(walk_starts == starts + 1 && ways_holding(c) == 0, "main ALB hit or filled while off");
     alb_enable = 1'b1;
 
-    // 11. Random traffic over four lists, with purges, fetch back-pressure and slow-queue stalls
+    // 12. Random traffic over four lists, with purges, fetch back-pressure and slow-queue stalls
     random_traffic(4000);
 
     settle(10);
