@@ -23,7 +23,7 @@ ECO_VT_DB := $(FLOW_DIR)/6_eco_vt.odb
 FINAL_DB := $(FLOW_DIR)/6_final.odb
 LOADER := flow/load.tcl
 
-.PHONY: lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 lart-export lart trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds eco-vt eco-slew signoff views ci-flow check-floorplan early ci function units xcheck scan-sim model clean-flow
+.PHONY: lockstep-netlist signoff-lart signoff-lart_900 signoff-release-1.1 lockstep check-trunk-cases check-stream-cases check-eco-patch-cases all eco-source grade-source grade-sdc check-grade-sdc base release-1.1 lart-export lart trunk-count platform synth floorplan pdn global place scan cts grt drt route eco finish gds eco-vt eco-slew signoff views ci-flow check-floorplan early ci function units xcheck scan-sim model clean-flow
 
 all: place
 
@@ -89,21 +89,24 @@ release-1.1: base
 	fi
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) finish floorplan
 
-# The 800 MHz grade as built now: release 1.1's flow, from its commit, on this commit's sources,
-# patches, bench and sign-off files, so a functional ECO on release 1.0's final database. The
-# patch generator is this commit's, which also matches registers that a widened vector renames.
-LART_OVERLAY := rtl tb sim eco signoff
-LART_OVERLAY_FILES := flow/eco_patch.py
-lart-export:
-	@if [ "$$(cat $(LART_DIR)/.commit 2>/dev/null)" != $(RELEASE_COMMIT) ]; then \
-	  rm -rf $(LART_DIR) && mkdir -p $(LART_DIR)/build && git archive $(RELEASE_COMMIT) | tar -x -C $(LART_DIR) && \
-	  ln -s $(abspath $(BASE_DIR)) $(LART_DIR)/build/base-1.0 && echo $(RELEASE_COMMIT) > $(LART_DIR)/.commit; \
+# The 800 MHz grade as built now: release 1.0's flow, from its commit, run from synthesis on this
+# commit's 800 MHz sources, bench and models (build/eco: release 1.0's with the patches of eco/).
+# This commit's floorplan script and flow/lart_800.mk keep release 1.1's die and pins, which
+# release 1.0's script would size from the netlist. Its stages are stamped by content, so a
+# changed source reruns the flow from synthesis and an unchanged one runs nothing.
+lart-export: eco-source
+	@if [ "$$(cat $(LART_DIR)/.commit 2>/dev/null)" != $(BASE_COMMIT) ]; then \
+	  rm -rf $(LART_DIR) && mkdir -p $(LART_DIR) && git archive $(BASE_COMMIT) | tar -x -C $(LART_DIR) && \
+	  echo $(BASE_COMMIT) > $(LART_DIR)/.commit; \
 	fi
-	@for dir in $(LART_OVERLAY); do rsync -rc --delete $$dir/ $(LART_DIR)/$$dir/ || exit 1; done
-	@for file in $(LART_OVERLAY_FILES); do rsync -c $$file $(LART_DIR)/$$file || exit 1; done
+	@for dir in rtl tb sim; do rsync -rc --delete $(ECO_SOURCE)/$$dir/ $(LART_DIR)/$$dir/ || exit 1; done
+	@rsync -c flow/floorplan.tcl $(LART_DIR)/flow/floorplan.tcl
+	@new=$$(mktemp $(LART_DIR)/flow/config.mk.XXXXXX) && \
+	  { git show $(BASE_COMMIT):flow/config.mk && echo && cat flow/lart_800.mk; } > $$new && \
+	  rsync -c $$new $(LART_DIR)/flow/config.mk && rm -f $$new
 
-lart: base lart-export
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(LART_DIR) finish floorplan
+lart: lart-export
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(LART_DIR) finish
 
 # Synthesis
 synth: platform grade-source
@@ -244,7 +247,20 @@ SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) -j2 signoff-lart signoff-lart_900
 
-signoff-lart: release-1.1
+# The 800 MHz grade: sign-off here, the own checks of release 1.0's flow in its export, and the
+# final netlist against the RTL in lockstep, which stands in for sign-off's rtl check (signoff/pending)
+signoff-lart: lart release-1.1
+	@status=0; \
+	signoff run signoff/lart.toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/lart || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(LART_DIR) check-floorplan CHECK_ODB=build/flow/6_final.odb || status=1; \
+	(cd $(LART_DIR) && $(PYTHON_EXE) flow/check_gds_layers.py build/flow/6_final.gds) || status=1; \
+	(cd $(LART_DIR) && bash tests/scan/run.sh build/flow/6_final.odb build/flow/reports/5_cts_scan_chains.txt) || status=1; \
+	(cd $(LART_DIR) && bash tests/xcheck/run.sh) || status=1; \
+	$(MAKE) lockstep-netlist || status=1; \
+	exit $$status
+
+# Release 1.1 as it was signed off, by its own commit's make
+signoff-release-1.1: release-1.1
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) signoff
 
 signoff-lart_900: finish release-1.1
@@ -314,7 +330,6 @@ ci:
 	$(MAKE) function
 	$(MAKE) check-stream-cases
 	$(MAKE) check-grade-sdc
-	$(MAKE) check-eco-patch-cases
 	$(MAKE) check-trunk-cases
 	$(MAKE) check-drc-cover-cases
 	$(MAKE) proofs
@@ -325,6 +340,11 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan CHECK_ODB=$(GLOBAL_DB)
 	$(MAKE) early EARLY_ODB=$(GLOBAL_DB)
+
+# The 800 MHz grade's final netlist against its RTL in lockstep over the bench's runs
+LOCKSTEP_NETLIST ?= $(LART_DIR)/build/flow/6_final.v
+lockstep-netlist: eco-source platform
+	bash tests/lockstep/run.sh --netlist $(LOCKSTEP_NETLIST) --release $(ECO_SOURCE) --out build/lockstep-netlist/lart
 
 # Protocol models, kept with the models
 ifneq ($(wildcard models/model.mk),)

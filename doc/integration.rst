@@ -13,20 +13,26 @@ specification. The chip has sixteen copies, one in each core.
 
 The block is a 209.628 x 104.760 um rectangle with the long edge south. The wide buses have their
 pins on the south edge, and the APB, clock, reset and scan pins are on the north edge, all on M5. The
-supply pins are the M7 straps over the whole block. This is release 1.1 of the block, which adds
-parity over each main-ALB entry's EAX to release 1.0 by a functional ECO with every cell of release
-1.0 kept in place. The views come from the final database of run release-1.1. Each figure below
-names its run: release-1.1 for release 1.1, and release for release 1.0 where it was not measured
-again.
+supply pins are the M7 straps over the whole block. Release 1.1 adds parity over each main-ALB
+entry's EAX to release 1.0 by a functional ECO with every cell of release 1.0 kept in place. The
+800 MHz layout with the three RTL mends of run mends (run mends-800c) was laid out again from
+synthesis in the same die and with every pin in the same place, so it drops into release 1.1's
+place in the chip floorplan. ``make views`` writes its views to ``build/lart-800/build/views``, and
+its sign-off figures are in the README's Targets table. Each figure below names its run:
+release-1.1 for release 1.1, and release for release 1.0 where it was not measured again. They were
+not measured again on run mends-800c.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database of the flow and writes them to ``build/views``.
-They are built from the checkout and the installed tools, and none of them is committed.
+``make views`` builds the views of each grade from its final database: the 800 MHz grade's in
+``build/lart-800/build/views`` and the 900 MHz grade's in ``build/views-900``. ``make
+views-release-1.1`` builds release 1.1's in ``build/release-1.1/build/views``. The files have the
+same names in each folder. They are built from the checkout and the installed tools, and none of
+them is committed.
 
 ======================================  ==============================================================
-file in ``build/views``                 contents
+file in the views folder                contents
 ======================================  ==============================================================
 ``lart.gds``                            routed layout with fill, with shapes on M1 to M7 only
 ``lart.v``                              Verilog netlist of the routed block, with the scan chains

@@ -33,8 +33,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 export GRADE_SOURCE := build/grade-900
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 
-# Release 1.0 and release 1.1, each rebuilt by its own commit's make, and the 800 MHz grade built
-# by release 1.1's make on this commit's files. Both exports share release 1.0's folder.
+# Release 1.0 and release 1.1, each rebuilt by its own commit's make (release 1.1's on release
+# 1.0's folder), and the 800 MHz grade built by release 1.0's make in an export of its own
 BASE_COMMIT := 46270c983abb44f21f8d004ef76dd9ffaea4a793
 BASE_DIR := build/base-1.0
 BASE_FLOW := $(abspath $(BASE_DIR))/build/flow

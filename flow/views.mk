@@ -25,18 +25,22 @@ VIEW_CHECK = python3 flow/check_views.py --views $(VIEWS_DIR) --database $(VIEW_
   --sdc $(SDC_FUNC) --cases tests/cases/views --work $(FLOW_DIR)/views_check --report $(VIEW_CHECK_REPORT) \
   --reference-lef $(VIEW_REFERENCE_LEF)
 
-.PHONY: views views-lart views-lart_900 check-views
+.PHONY: views views-lart views-release-1.1 views-lart_900 check-views
 
-# Views of both grades, release 1.1's by its own commit's make
-views: views-lart_900
+# Views of both grades: the 800 MHz grade's by release 1.0's make in its export, and release
+# 1.1's, which the grade's check holds its LEF against, by release 1.1's make
+views: views-lart views-lart_900
 
-views-lart: release-1.1
+views-release-1.1: release-1.1
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(RELEASE_DIR) views
+
+views-lart: lart
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -C $(LART_DIR) views
 
 $(VIEW_SOURCES):
 	@echo "views: $@ is missing; make finish writes it" >&2; exit 1
 
-views-lart_900: $(VIEW_SOURCES) views-lart
+views-lart_900: $(VIEW_SOURCES) views-release-1.1
 	@mkdir -p $(VIEWS_DIR)
 	@$(STAGE) views_gds --inputs $(VIEW_GDS) flow/check_gds_layers.py \
 	  --settings "DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS_DIR)" --outputs $(VIEWS_DIR)/$(DESIGN).gds \

@@ -180,3 +180,23 @@ excluded.
      - 0 router violations after detailed routing and after each ECO stage
      - 51,731 instances after synthesis (52.06% starting utilization); clk skew 42.7 ps at SS on the
        final database
+   * - `mends-800b <mends.rst>`_
+     - flow of release 1.0 (46270c9) on the mended 800 MHz sources, die from the netlist; 8 threads
+     - GDS and sign-off (SIGNOFF FAIL: frozen pins and outline, rtl)
+     - +36.6 (global route, SS); +44.0 at sign-off
+     - 0
+     - +9.5 (FF, global route); +8.3 at sign-off
+     - 0
+     - 0 router violations after detailed routing and after ECO round 2
+     - 51,678 standard cells after synthesis; die 209.898 x 104.760 um, 0.27 um wider than release 1.1's
+   * - `mends-800c <mends.rst>`_
+     - mends-800b with this commit's floorplan script and flow/lart_800.mk (release 1.1's die and
+       pins); from the floorplan, 8 threads
+     - GDS and sign-off (SIGNOFF FAIL: rtl, listed as pending with a 'tool:' reason; 28 passed)
+     - +25.8 (global route, SS); +53.3 at sign-off
+     - 0
+     - +10.0 (FF, global route); +8.2 at sign-off
+     - 0
+     - 0 router violations after detailed routing and after each ECO round; DRC nothing beyond the
+       stock rules at the default seed
+     - 51,678 standard cells after synthesis, 57,151 final; 52.07% starting utilization

@@ -89,6 +89,94 @@ attempt is a new run from synthesis with the grade's scripts at 1,250 ps in the 
 pins (about five hours at seven threads), or a patch of the four way-select nets of the EAX merge
 alone.
 
+The 800 MHz grade: new runs from synthesis (mends-800b and mends-800c)
+-----------------------------------------------------------------------
+
+Since the ECO did not close, the 800 MHz grade is laid out again from synthesis. `make lart` now
+exports release 1.0's commit 46270c9 to build/lart-800, copies build/eco's sources (release 1.0's
+with the parity patches and the mends) into it and runs release 1.0's flow there, at 8 threads.
+The ECO's target, its patch generator and its cases run at commit ba79767 and no longer in the build
+or in CI.
+
+Run mends-800b used release 1.0's flow unchanged. It sized the core from the netlist at 52%, so the
+larger netlist (51,678 standard cells after synthesis against release 1.0's 51,593) made the die 0.27 um wider (209.898 x 104.760 um) and every pin moved.
+Sign-off failed frozen on exactly that::
+
+    fail pins: 588 changes: apb_paddr[0] (was M5 10.368 104.46 10.392 104.76, is M5 10.416 104.46 10.44 104.76), ...
+    fail outline: 2 changes: core (was 4.32 2.16 205.308 102.6, is 4.32 2.16 205.578 102.6), die (was 0.0 0.0 209.628 104.76, is 0.0 0.0 209.898 104.76)
+
+Everything else of the layout passed: setup +44.0 ps, hold +8.3 ps, routing, drc, lvs, ir and
+power. Run mends-800c therefore runs the export with this commit's floorplan script, which the
+900 MHz grade uses and which takes the die from DIE_WIDTH and DIE_HEIGHT, and with those settings
+in flow/lart_800.mk, appended to the export's config.mk. Synthesis was unchanged, so the run
+started at the floorplan.
+
+====================  ====================================  ====================================
+stage                 mends-800b (die from the netlist)     mends-800c (release 1.1's die)
+====================  ====================================  ====================================
+floorplan             209.898 x 104.760 um, 52.00%          209.628 x 104.760 um, 52.07% (ceiling
+                                                            55%)
+global route          SS setup +36.6 ps, FF hold +9.5 ps,   SS setup +25.8 ps, FF hold +10.0 ps,
+                      clk skew 90.6 ps at SS, 0 overflow    clk skew 91.8 ps at SS, 0 overflow
+detailed routing      0 violations, 3,262 s; SS setup       0 violations, 4,954 s; SS setup +49.2
+                      +51.6 ps, FF hold +1.3 ps             ps, FF hold +7.4 ps
+ECO round 1           437 nets changed, 866 router          430 nets changed, 0 router violations,
+                      violations left for round 2           setup +53.8 ps, hold +7.2 ps, 2 slew
+                                                            or capacitance misses
+ECO round 2           215 nets, 0 violations, setup         47 nets, 0 violations, setup +53.2
+                      +44.8 ps, hold +8.3 ps, clean         ps, hold +8.2 ps, clean
+finish                SS setup +44.8 ps, FF hold +8.3 ps,   SS setup +53.2 ps, FF hold +8.2 ps,
+                      clk skew 87.0 ps at SS                clk skew 72.1 ps at SS (369.3 to
+                                                            441.4), 59.0 ps at FF
+sign-off              FAIL: frozen (pins, outline), rtl     FAIL: rtl; 28 passed
+====================  ====================================  ====================================
+
+The figures are from the stage logs and reports of build/lart-800 (the ECO's rounds from its
+6_eco_round.txt and log). mends-800b's detailed routing ran beside no other flow, mends-800c's beside
+the drc seeds of run3 and the lockstep builds, which is why it took longer.
+
+`make signoff-lart SIGNOFF_RECORD=--record` on mends-800c's final database ended ``SIGNOFF FAIL
+lart (not signed off): 28 passed; failed: rtl``. Lines from the report::
+
+    slack setup/func/SS: 0.053262 ns, tf_rsp_id[0] to u_alb.u_walk.u_response_gate.u_icg/ENA
+    slack hold/func/FF: 0.008216 ns, cr1_asce[14]$_SDFF_PP0_/QN to u_req.g_stage_r[0].asce[14]$_DFF_P_/D
+    ir drop/VSS: 1.4374 % (at most 3), 10.1 mV at u_alb.u_eax.u_macro
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  rtl          3 of 6 items passed
+        fail outputs: 2 of 218 outputs differ from the RTL: tf_req_id[0], tf_req_id[1]
+        fail registers: 1985 of 10181 registers' next states differ from the RTL: alb_queue_free[0], ...
+        fail macros: 45 of 666 macro inputs differ from the RTL: u_alb.u_eax.u_macro/addr_in[0], ...
+        note: 289 registers of the RTL have no partner: u_alb.valid_bits[127][3], ...
+        note: 250 registers of the final netlist have no partner: _90317_, _90318_, tf_req_id[0], ...
+
+The rtl check failed the same way on mends-800b. On mends-800c its points list holds the same names on both sides
+without a partner: 224 bits of ``u_alb.valid_bits``, ``tf_req_id[1:0]`` and part of
+``u_alb.entry_older`` in the RTL and in the netlist alike, and the registers that they feed then
+differ. The check counts 10,181 registers in the RTL. Yosys elaborates 10,436 from the same sources
+(``read_slang``, ``proc``, ``flatten``, ``memory_map`` and ``techmap``, then ``stat``), three more
+than from release 1.1's, and the final netlist holds 10,421, which equiv pairs one for one with the
+synthesized netlist. On release 1.1's sources and on the 900 MHz grade's the check counted 10,491 and
+10,505, more than both, and passed. We take the failure for a fault of the check and list it in
+signoff/pending under a 'tool:' reason. The project's own stand-in is `make lockstep-netlist` (tests/lockstep, netlist mode): the
+bench's twelve runs on a wrapper that holds the final netlist, which drives the bench, and the RTL
+beside it, comparing all 22 output ports (scan_out aside, which the RTL ties off) 1 ps after every
+clock and reset edge. On mends-800c's final netlist all 24 runs passed (the twelve tests, with
+the registers filled with zeros and with ones at the start), from 4,963 compared edges (reset_apb)
+to 60,878 (parity), with no difference. An earlier version of the same script, with the zero fill
+only, had ended ``lockstep PASS: 12 runs, netlist and RTL equal at every compared output on every
+edge`` on the same netlist in 13.4 minutes with the build. With the pending row, `signoff run --only rtl` reads
+``OPEN  rtl``.
+
+The project's own checks in the same target passed: the floorplan check of release 1.0's flow (18
+items), the GDS layer check, the scan shift through all nine chains and the four-state check. `make
+views` wrote the 800 MHz grade's views and passed their check, and the pin list is equal to release
+1.1's. Power on the workload is 54.5 mW at TT and the worst register clock-pin slew 41.7 ps.
+flow/trunk_count.py on the route and ECO databases counts 576 trunk nets: the ECO took the rule off
+all of them, 571 keep the wires of detailed routing, one was rerouted without the rule and four were
+not touched. Not run on mends-800c: `make drc-cover`, `make reports` and `signoff run --release`.
+The layout picture is runs/lart-800-final.png.
+
 The 900 MHz grade: run3, a new run from synthesis
 -------------------------------------------------
 
@@ -143,7 +231,10 @@ markers of the stock rules at the default seed. The project's own checks in the 
 the floorplan check (starting utilization 52.06% against the 55% ceiling), the GDS layer check,
 the scan shift through all nine chains and the four-state check. `make views` passed its check with
 the LEF pins equal to release 1.1's, and `make trunk-count` counts 0 trunk wires changed without
-the rule (10 rerouted under it). `make drc-cover` was not run on run3.
+the rule (10 rerouted under it). `make drc-cover` on run3's final database ran its 18 seeds, three at a
+time on one core each, in about three hours. Every seed passed with no marker beyond the stock rules
+(25,375 to 28,134 markers in them), and together they drew 186 of the 231 windows (80.5%), so the
+target ends ``DRC COVER FAIL`` on coverage, as it did on run2 (187 windows) and on release 1.1.
 
 `make reports` on run3's final database gives a clk skew of 42.7 ps at SS over all 10,386 clk sinks
 (380.2 to 422.9 ps) and a utilization of 54.32% of the core less macros and halos. The layout

@@ -5,19 +5,19 @@ lart,bench_cycles,5971
 lart,bench_slow_result_wait,9
 lart,bench_ualb_hit_latency,4
 lart,bench_ualb_hits_per_cycle,2
-lart,cell_area_um2,8848.51
+lart,cell_area_um2,8857.74
 lart,core_area_um2,20187.2
 lart,die_area_um2,21960.6
-lart,excepted_endpoints,6362
+lart,excepted_endpoints,6368
 lart,exceptions,18
-lart,hold_slack_ns,0.008282
+lart,hold_slack_ns,0.008216
 lart,max_delays_ns,18.75
 lart,period_ns,1.25
-lart,power_mw,54.5672
-lart,setup_slack_ns,0.028621
-lart,synth_cells,51572
-lart,timed_endpoints,43570
-lart,wire_length_um,478074
+lart,power_mw,54.517
+lart,setup_slack_ns,0.053262
+lart,synth_cells,51678
+lart,timed_endpoints,43582
+lart,wire_length_um,483192
 lart_900,bench_alb_hit_latency,7
 lart_900,bench_alb_hits_per_cycle,1
 lart_900,bench_cycles,6154
